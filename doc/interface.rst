@@ -150,7 +150,7 @@ absorbed by flow control and never loses or reorders a sample.
 Latency and output timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For hops at least one burst (36,000 cycles) apart and an output that never
+For hops at least one burst (45,000 cycles) apart and an output that never
 stalls, the first output frame of hop ``h`` is offered at most 46,080 cycles
 after the later of the last beam frame and the last reference sample of hop
 ``h`` is taken. The output frames of a hop are offered one a cycle from
@@ -213,13 +213,13 @@ without an error.
    * - 0x01C
      - SMOOTH
      - RW
-     - 0x0000_0203
+     - 0x0000_0205
      - [3:0] PSHIFT, reference power smoothing; [11:8] SSHIFT, spectra
        smoothing
    * - 0x020
      - DTD
      - RW
-     - 0x0802_0080
+     - 0x0202_0080
      - [8:0] DTD_THRESH (256 = 1.0), [19:16] DTD_HANG, [31:24] FREEZE_MAX
    * - 0x024
      - REF_MIN

@@ -7,8 +7,8 @@ reference, sampled at 16 kHz. It works in hops of 128 samples with a
 256-point real transform and 32 partitions, so each channel's filter spans
 4,096 taps (256 ms). The block is one flat level in IHP SG13G2, clocked at
 92.16 MHz, with 14 single-port SRAMs. A hop lasts 737,280 core cycles and the
-processing burst after each hop takes about 36,000, so the block idles most
-of the time.
+processing burst after each hop takes about 44,000 with one lane, so the
+block idles most of the time.
 
 This document fixes the function bit by bit, the memory map, the schedule,
 the clocks, resets and modes. The ports and registers are specified in the
@@ -500,14 +500,15 @@ from ``u_refm`` once per pair and bin.
 Read-to-write latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The update writes a coefficient back exactly ``RW_LATENCY = 11`` cycles
-after its read request. A read at cycle ``t`` goes to bank
-``floor(t/2) mod 4``; the write-back of the read at ``t - 11`` goes to
-bank ``floor((t-11)/2) mod 4``, which differs by 5 or 6 pair slots, never a
-multiple of 4 (or 8 with one lane). Any latency with ``L mod 8`` in 2..6
-would serve; 11 leaves room for the transport stages between the banks
-and the lane. The subtract pass reads on even and writes on odd cycles, so
-an odd latency never meets a read. A lane starts a pass only once its write
+The update writes a coefficient back exactly ``RW_LATENCY = 5`` cycles
+after its read request: two cycles to the wrapper's output register, one
+read transport register, the saturating add, and one write transport
+register ahead of the bank. A read at cycle ``t`` goes to bank
+``floor(t/2) mod N`` (``N`` banks per lane); the write-back of the read at
+``t - 5`` goes to a bank two or three pair slots earlier, never a multiple
+of ``N`` away. Any latency with ``L mod 2N`` in ``2 .. 2N - 2`` would serve.
+The subtract pass alternates reads and writes, and an odd latency puts every
+write-back on a write cycle. A lane starts a pass only once its write
 pipeline is empty, so no write-back of one pass meets a read of the next.
 
 Engine passes
@@ -572,11 +573,12 @@ uses in the same cycle waits one cycle.
 Tasks
 ~~~~~
 
-A burst for hop ``h`` starts when all 128 beam frames of hop ``h`` are
-stored, the reference transform of hop ``h`` has written the ring, the
-previous burst has ended, and a configuration snapshot has been taken. The
-reference transform of hop ``h`` runs as soon as its 128 reference samples
-are stored and the previous burst has ended.
+The processing of hop ``h`` begins as soon as its 128 reference samples are
+stored and the previous burst has ended: the sequencer takes a
+configuration snapshot, and the reference transform of hop ``h`` then runs
+with it (its power update uses PSHIFT). The burst for hop ``h`` starts when
+all 128 beam frames of hop ``h`` are stored and the reference transform has
+written the ring, and it uses the same snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +649,9 @@ domain's synchronizer sees it and idles its half of every handshake. While
 and ``ref_ready`` are low and ``out_valid`` is low. While ``presetn`` is low,
 ``apb_ready`` is low.
 
-The core holds no configuration of its own between bursts. At each burst
-start the sequencer requests a snapshot of the whole register set. The
+The core holds no configuration of its own between bursts. At the start of
+each hop's processing, ahead of its reference transform, the sequencer
+requests a snapshot of the whole register set. The
 register file holds its values stable from seeing the request until the
 request falls, and stalls APB writes meanwhile. The snapshot is used only if
 the APB domain was seen out of reset from the request until four cycles
@@ -687,5 +690,11 @@ mode.
 Size
 ----
 
-The size is recorded here after the first synthesis of the full RTL at
-both ``LANES`` values (see the run records).
+The first synthesis of the full RTL at the slow corner gave 89,002 cells
+with two lanes and 62,030 with one (buffers included; each lane is about
+20,000 cells, the transform engine about 10,400 and the element-wise passes
+about 19,600). ``LANES`` is therefore 1, the value nearest the planned size,
+and the lane serves all four channels with partition ``p`` in bank
+``p mod 8``. The schedule model gives a hop latency of 33,648 to 34,448
+cycles and a burst of 43,100 to 44,500 cycles with one lane, within the
+46,080-cycle limit.
