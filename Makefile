@@ -1,0 +1,132 @@
+include tools/flow.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+LANES ?= 1
+BUILD = build/flow
+SIGNOFF_CONFIG = signoff/aec.toml
+FLOW_SDC = constraints/aec_func.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
+
+NETLIST = $(BUILD)/synth/aec.v
+OUTLINE = $(BUILD)/outline.mk
+FLOORPLAN = $(BUILD)/2_floorplan.odb
+PLACED = $(BUILD)/3_place.odb
+ORFS_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/aec/base
+ORFS_LOGS = $(BUILD)/orfs/logs/ihp-sg13g2/aec/base
+ORFS_REPORTS = $(BUILD)/orfs/reports/ihp-sg13g2/aec/base
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD)/orfs AEC_FLOW=$(CURDIR)/flow AEC_OUTLINE=$(CURDIR)/$(OUTLINE) \
+  AEC_NETLIST=$(CURDIR)/$(NETLIST) AEC_SDC=$(CURDIR)/$(FLOW_SDC) $(ORFS_TOOLS)
+
+SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach size,2048x64 512x64 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach size,2048x64 512x64 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(size)_c2_bm_bist.lef)
+
+# A stage runs again when the content of its inputs changes, never for a date alone: each
+# stage depends on a sum file that is rewritten only when the sum of its inputs differs.
+define input_sum
+	@mkdir -p $(dir $@)
+	@{ echo "$(2)"; cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.PHONY: all synth floorplan place report early check-floorplan equivalence ci signoff-checks clean FORCE
+all: place
+
+# synthesis
+$(BUILD)/sums/synth.sum: FORCE
+	$(call input_sum,$(RTL_FILES) tools/synth.tcl constraints/*.sdc,lanes=$(LANES) $(RTL_FILES))
+
+$(NETLIST): $(BUILD)/sums/synth.sum
+	@mkdir -p $(dir $@)
+	$(SYNTH_RUN) $@ $(LANES) $(FLOW_SDC) $(RTL_FILES) 2>&1 | tee $(BUILD)/synth/synth.log
+	@cat $(BUILD)/synth/results-lanes$(LANES).txt
+
+synth: $(NETLIST)
+
+# outline, floorplan, macros, pins and power grid
+$(BUILD)/sums/floorplan.sum: FORCE $(NETLIST)
+	$(call input_sum,$(NETLIST) $(wildcard flow/outline.mk) flow/config.mk flow/outline.tcl flow/tracks.tcl flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/rows.tcl flow/pdn.tcl flow/scan_swap.tcl flow/check_stage.tcl constraints/*.sdc,)
+
+$(FLOORPLAN): $(BUILD)/sums/floorplan.sum
+	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS)
+	OUTLINE_NETLIST=$(NETLIST) OUTLINE_FILE=$(OUTLINE) OUTLINE_FROZEN=flow/outline.mk DESIGN_NAME=aec \
+	  TECH_LEF="$(word 1,$(KIT_LEFS))" SC_LEF="$(word 2,$(KIT_LEFS))" ADDITIONAL_LEFS="$(wordlist 3,6,$(KIT_LEFS))" \
+	  $(PNR_RUN) flow/outline.tcl | tee $(BUILD)/outline.log
+	$(ORFS) do-yosys do-1_synth do-floorplan
+	cp $(ORFS_RESULTS)/2_floorplan.odb $@
+	cp $(ORFS_REPORTS)/pins.rpt $(BUILD)/pins.rpt
+	DEF_DB=$@ DEF_FILE=$(BUILD)/2_floorplan.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/2_floorplan.def.log
+	$(call stage_check,floorplan,$@)
+
+floorplan: $(FLOORPLAN)
+
+# global and detailed placement
+$(BUILD)/sums/place.sum: FORCE $(FLOORPLAN)
+	$(call input_sum,$(FLOORPLAN) flow/config.mk flow/scan_stitch.tcl flow/check_stage.tcl,)
+
+$(PLACED): $(BUILD)/sums/place.sum
+	$(ORFS) do-place
+	cp $(ORFS_RESULTS)/3_3_place_gp.odb $(BUILD)/3_3_place_gp.odb
+	cp $(ORFS_RESULTS)/3_place.odb $@
+	DEF_DB=$(BUILD)/3_3_place_gp.odb DEF_FILE=$(BUILD)/3_3_place_gp.def $(PNR_RUN) flow/write_def.tcl > $(BUILD)/3_3_place_gp.def.log
+	DEF_DB=$@ DEF_FILE=$(BUILD)/3_place.def DEF_NETLIST=$(BUILD)/3_place.v $(PNR_RUN) flow/write_def.tcl > $(BUILD)/3_place.def.log
+	$(call stage_check,place,$@)
+
+place: $(PLACED)
+
+# The check reads the committed constraints afresh on the stage's database.
+define stage_check
+	CHECK_STAGE=$(1) CHECK_DB=$(2) CHECK_SDC=$(FLOW_SDC) CHECK_REPORT=$(BUILD)/$(1).setup.rpt \
+	  $(PNR_RUN) flow/check_stage.tcl > $(BUILD)/$(1).check.log 2>&1 || { cat $(BUILD)/$(1).check.log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/$(1).check.log; then echo "constraints match nothing"; exit 1; fi
+	@tail -1 $(BUILD)/$(1).check.log
+endef
+
+# timing report and pictures of the placed design
+report: $(PLACED)
+	REPORT_DB=$(PLACED) REPORT_SDC=$(FLOW_SDC) $(PNR_RUN) flow/report_place.tcl > $(BUILD)/3_place.timing.rpt 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/3_place.def PICTURE_LAYOUT=$(BUILD)/3_place.png \
+	  PICTURE_DENSITY=$(BUILD)/3_place.density.png PICTURE_DENSITY_TABLE=$(BUILD)/3_place.density.csv \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/3_place.picture.log 2>&1
+	@grep -E '^(worst slack|tns|wns)' $(BUILD)/3_place.timing.rpt
+
+# early sign-off of the placed design
+early: $(PLACED)
+	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff-early/early
+
+# floorplan targets on the placed design
+check-floorplan: $(PLACED)
+	status=0; openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || status=$$?; \
+	  grep '^floorplan' $(BUILD)/check_floorplan.log; exit $$status
+
+# equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(BUILD)/equivalence
+equivalence: $(PLACED)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF) --top aec -G LANES=$(LANES) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	cp $(BUILD)/3_place.v $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	cp tools/equivalence.yaml $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > equivalence.log 2>&1 || { tail -40 equivalence.log; exit 1; }
+	@tail -5 $(EQUIV_DIR)/equivalence.log
+
+# What every landing runs, in one make so that every step sees the same sources.
+ci: signoff-checks place equivalence early check-floorplan
+
+# The design and bench checks join once design.json names a bench.
+SIGNOFF_CHECKS := $(shell python3 -c 'import json; print("lock,design,bench" if json.load(open("design.json")).get("bench") else "lock")' 2>/dev/null || echo lock)
+signoff-checks:
+	signoff run -j 4 $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff-early/checks
+
+clean:
+	rm -rf $(BUILD) build/signoff-early
+
+FORCE:

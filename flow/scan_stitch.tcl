@@ -1,0 +1,137 @@
+# Stitches the scan flops into eight chains by their places after global placement: seven
+# balanced chains of the core clock on scan_in[0..6], and one of the APB clock on scan_in[7].
+# Each chain ends through an AND with test_mode, so scan_out stays low in functional mode.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clk_chains 7
+set column 50.0
+
+# the port at the root of a clock pin, through buffers, inverters and clock gates
+proc aec_clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_slgcp* $master] || [string match sg13g2_lgcp* $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)} $master]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc aec_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc aec_output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# flops by domain
+set roots {}
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set clock_net [[$inst findITerm CLK] getNet]
+  set key [$clock_net getName]
+  if {![dict exists $roots $key]} {
+    dict set roots $key [aec_clock_root $clock_net]
+  }
+  set root [dict get $roots $key]
+  if {![dict exists $domains $root]} {
+    utl::error FLW 921 "scan flop [$inst getName] is clocked from '$root', neither clk nor pclk"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $root [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $inst]
+}
+
+# west to east in equal shares, then up and down columns within each share
+proc aec_order {flops column} {
+  set sorted [lsort -real -index 0 $flops]
+  set x0 [lindex $sorted 0 0]
+  set keyed {}
+  foreach flop $sorted {
+    lassign $flop x y inst
+    set lane [expr {int(($x - $x0) / $column)}]
+    lappend keyed [list $lane [expr {$lane % 2 ? -$y : $y}] $inst]
+  }
+  lmap flop [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $flop 2 }
+}
+
+set sorted [lsort -real -index 0 [dict get $domains clk]]
+set count [llength $sorted]
+set chains {}
+for {set i 0} {$i < $clk_chains} {incr i} {
+  set first [expr {$i * $count / $clk_chains}]
+  set last [expr {($i + 1) * $count / $clk_chains - 1}]
+  lappend chains [list clk [aec_order [lrange $sorted $first $last] $column]]
+}
+lappend chains [list pclk [aec_order [dict get $domains pclk] $column]]
+
+set scan_en [aec_port_net scan_en]
+set test_mode [aec_port_net test_mode]
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+set index 0
+foreach chain $chains {
+  lassign $chain domain flops
+
+  # A synchronizer's first stage may not end a chain, so it moves one place up.
+  if {[string match *stage1* [[lindex $flops end] getName]] && [llength $flops] > 1} {
+    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+  }
+
+  set from [aec_port_net "scan_in\[$index\]"]
+  foreach inst $flops {
+    [$inst findITerm SCE] connect $scan_en
+    [$inst findITerm SCD] connect $from
+    set from [aec_output_net $inst Q]
+  }
+
+  # the port leaves its tie-off for a new net from the gated chain end
+  set port [$block findBTerm "scan_out\[$index\]"]
+  $port disconnect
+  set out_net [odb::dbNet_create $block "scan_out_chain_$index"]
+  $port connect $out_net
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+  [$gate findITerm A] connect $from
+  [$gate findITerm B] connect $test_mode
+  [$gate findITerm X] connect $out_net
+  lassign [[lindex $flops end] getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+
+  set line [format "chain %d %-4s %5d flops, from %s to %s" $index $domain [llength $flops] \
+    [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  puts "scan: $line"
+  puts $report $line
+  incr index
+}
+close $report
+
+# supplies of the new gates
+global_connect
