@@ -137,6 +137,11 @@ that are not yet sent out, and rises as soon as the oldest hop's last output
 frame has been transferred. A stalled output stream therefore stalls the
 beams once the next hop is complete, and never loses a frame.
 
+A beam frame takes two writes of ``u_samp``, so ``beam_ready`` accepts at
+most one frame every three cycles. ``beam_ready`` and ``ref_ready`` also fall
+for up to a few hundred cycles while the engine's passes hold the sample or
+reference memory, which a source at the 16 kHz rate never notices.
+
 The reference side holds two hops of samples. Samples of hop ``h + 1`` are
 accepted once the reference transform of hop ``h`` has read hop ``h - 1``'s
 samples; that transform waits for the burst of hop ``h - 1`` to end.
@@ -153,8 +158,11 @@ Latency and output timing
 For hops at least one burst (45,000 cycles) apart and an output that never
 stalls, the first output frame of hop ``h`` is offered at most 46,080 cycles
 after the later of the last beam frame and the last reference sample of hop
-``h`` is taken. The output frames of a hop are offered one a cycle from
-then on, as far as ``out_ready`` allows.
+``h`` is taken. Each output frame needs two reads of ``u_samp``, and the
+output takes turns with the beam input on that memory, so while
+``out_ready`` stays high frame ``i + 1`` of a hop is offered at most four
+cycles after frame ``i`` was taken (one frame every two cycles while no beam
+frame arrives).
 
 Registers
 ---------

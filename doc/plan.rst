@@ -573,12 +573,11 @@ uses in the same cycle waits one cycle.
 Tasks
 ~~~~~
 
-The processing of hop ``h`` begins as soon as its 128 reference samples are
-stored and the previous burst has ended: the sequencer takes a
-configuration snapshot, and the reference transform of hop ``h`` then runs
-with it (its power update uses PSHIFT). The burst for hop ``h`` starts when
-all 128 beam frames of hop ``h`` are stored and the reference transform has
-written the ring, and it uses the same snapshot.
+The reference transform of hop ``h`` starts as soon as its 128 reference
+samples are stored and the previous burst has ended. Its ring store, which
+applies PSHIFT, waits for the configuration snapshot of hop ``h``, taken once
+the beam frames of hop ``h`` are stored. The burst for hop ``h`` follows the
+ring store and keeps that snapshot (see Control).
 
 .. list-table::
    :header-rows: 1
@@ -621,6 +620,220 @@ channel after channel, the same work would take about 63,000 cycles, over
 the 46,080-cycle limit. The reference model runs this schedule and reports
 the latency for both ``LANES`` values.
 
+Control
+-------
+
+Command microprogram
+~~~~~~~~~~~~~~~~~~~~
+
+The sequencer runs the engine from a table of chains. Each entry starts one
+command of the transform engine or of the pass unit on the slot of the
+chain's channel (``S0`` for the reference chain). The slot's bound and
+exponent registers supply ``bound_in`` and ``exp_in``, and a command that
+writes the slot replaces them with the unit's results when it ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Commands
+     - Results kept
+   * - Reference (hop ``h``)
+     - reference load, forward transform, ring store
+     - bound of the load, exponent of the transform, partition exponent of
+       ring slot ``h mod 32``
+   * - ``P(c)``
+     - echo power, inverse transform, error, forward transform, step and
+       suppression, inverse transform, output
+     - bound and exponent after the error and the step pass, exponent after
+       each transform
+   * - ``C(c)``
+     - inverse transform, mask, forward transform
+     - bound and exponent of the mask, ``ev`` from the last transform
+
+The engine queue is ``P0 .. P3, C0 .. C3``. The lane queues are those of the
+Schedule section. The start conditions are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Starts when
+   * - ``P(c)``
+     - ``F(c)`` has ended
+   * - step pass of ``P(c)``, ``c > 0``
+     - ``U(c-1)`` has ended, or channel ``c-1`` does not adapt
+   * - ``U(c)``
+     - the step pass of ``P(c)`` has ended
+   * - ``K(c)``
+     - ``P(c)`` has ended
+   * - ``C(c)``
+     - ``K(c)`` has ended
+   * - ``B(c)``
+     - the engine queue has ended, so that no engine access meets the
+       subtract pass's reads of a work memory
+
+``U``, ``K``, ``C`` and ``B`` of a channel whose ``adapt`` is low after its
+error pass are skipped. A task starts only while its unit is idle, one cycle
+after the sequencer has raised that unit's clock enable.
+
+After a filter pass the slot holds ``Y`` with the exponent ``xmax + 1``, and
+after a convert pass ``Wq`` with the exponent ``sw``. The lane reports the
+bound of both through ``y_bound``. ``xmax`` is the largest of the 32
+partition exponents, formed in two register stages from the exponent
+registers, which are written at the end of each ring store and set to zero
+by the memory clear. A burst starts no earlier than the third cycle after the
+ring store ends, so that ``xmax`` already includes the newest partition.
+
+Snapshot timing
+~~~~~~~~~~~~~~~
+
+The reference transform of hop ``h`` starts as soon as its samples are stored
+and the previous burst has ended, and runs the reference load and the forward
+transform. Its ring store waits for the beam frames of hop ``h``: once they
+are stored, the sequencer requests the snapshot of hop ``h``, and the ring
+store starts when the snapshot has been accepted, because the power update
+already applies ``PSHIFT`` of hop ``h``. The burst follows the ring store and
+keeps that snapshot. A write therefore applies from the first hop whose beam
+frames are completed after the write. The snapshot takes about 21 core cycles
+and the ring store about 270, which is all that the latency gains when the
+beams end after the reference. When both end together, the snapshot runs
+under the forward transform.
+
+A clear request is also taken while the ring store waits for the beams, so
+that a beam source that stops can never hold a clear back.
+
+The register file stalls every write, configuration or not, from the cycle
+after it sees the synchronized request until the request falls. Reads never
+wait. A snapshot is accepted only if the synchronized ``presetn`` stayed
+high from the request until four core cycles after the acknowledge fell.
+Otherwise the request is repeated once the APB domain is out of reset and
+the old acknowledge has fallen. A core reset returns the core's copy of the
+settings to the register defaults.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - snapshot request, acknowledge
+     - core to APB, APB to core
+     - synchronizer, four-phase
+   * - settings (143 bits)
+     - APB to core
+     - qualified, captured while the synchronized acknowledge is high
+   * - clear request, acknowledge
+     - APB to core, core to APB
+     - synchronizer, four-phase
+   * - status request, acknowledge
+     - core to APB, APB to core
+     - synchronizer, four-phase
+   * - HOPS and FREEZE (36 bits)
+     - core to APB
+     - qualified, captured on the rise of the synchronized request
+   * - READY
+     - core to APB
+     - synchronizer
+   * - each domain's synchronized reset
+     - both ways
+     - synchronizer, read as a level
+
+The status crossing uses a level handshake rather than a toggle, so a reset
+of the core, which clears the request, can never set ``IRQ_STATUS.BURST``.
+A status request is withdrawn when the APB domain is seen in reset, and the
+status of a burst that ends while ``presetn`` is low is dropped. HOPS and
+STATUS read zero while the synchronized READY is low.
+
+A clear request is raised only while the old acknowledge is low, so an
+acknowledge left from before a reset of either domain never retires a new
+request. A request that the core sees during phase A of a clear is served by
+that clear, so a request written before or during a core reset runs one
+clear, not two.
+
+``IRQ_STATUS.READY`` is set on every rise of the synchronized READY,
+including the one after ``presetn`` alone, when READY is seen rising from the
+reset value of its synchronizer.
+
+Clock gates
+~~~~~~~~~~~
+
+Each lane has a gate, and the transform engine shares one gate with the pass
+unit. The sequencer, streams, register file and memories run ungated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Enable
+   * - lane ``l``
+     - the launch cycle before ``start``, ``start``, ``busy``, and 16 cycles
+       after ``busy`` falls
+   * - engine
+     - the same for the transform engine and the pass unit, and phase A of
+       the memory clear, while the pass unit's ``clear`` input is high
+
+The 16-cycle tail covers every write-back pipeline that drains after
+``done``. ``scan_en`` drives the gates' test enable.
+
+Memory priorities
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Order
+   * - ``u_coef0`` .. ``u_coef7``
+     - memory clear, owning lane
+   * - ``u_ring``
+     - memory clear, ring store write, lane reads (lane 0 on even and lane 1
+       on odd cycles with two lanes)
+   * - ``u_work0``, ``u_work1``
+     - lane, then the engine, whose ``work_gnt`` falls in that cycle
+   * - ``u_spec``
+     - memory clear, pass unit
+   * - ``u_samp``
+     - pass unit, then stream out and stream in in turn
+   * - ``u_refm``
+     - memory clear, lane ``G`` reads, pass unit, stream in
+
+The ring store and the lane reads never meet, because the reference
+transform waits for the previous burst to end. Lane reads of ``u_refm`` and
+pass-unit accesses never meet either, because ``U(c)`` and the step pass of
+``P(c+1)`` are ordered. With two lanes, lane 0 uses only ``u_work0`` and lane
+1 only ``u_work1``.
+
+Streams
+~~~~~~~
+
+The stream interfaces hold one beam frame and one reference sample in a
+register and write them below the pass unit. A beam frame takes two
+``u_samp`` writes, so the beam port accepts at most one frame every three
+cycles. The output stream needs two ``u_samp`` reads a frame and queues two
+frames behind the output register, so it offers one frame every two cycles
+while ``out_ready`` stays high and the pass unit leaves ``u_samp`` free. One
+frame a cycle cannot be reached through the one 64-bit port of ``u_samp``.
+When the output and the beam input both wait for ``u_samp`` they take turns,
+because the output alone could fill every free cycle for a whole hop.
+
+After a clear, half 1 of the reference samples stands for hop -1 and stays
+taken until the reference load of hop 0 has read it. Samples of hop ``h + 1``
+go to the half that the reference load of hop ``h`` released.
+
+Reset and clear
+~~~~~~~~~~~~~~~
+
+A core reset or a clear takes 10,752 cycles: 512 for phase A, 8,192 for
+phase B and 2,048 for phase C. ``beam_ready`` and ``ref_ready`` rise from the
+end of phase A, and READY from the end of phase C. An APB access whose setup
+phase falls while the APB reset synchronizer is still releasing completes
+after the release with its own address, because the address register also
+loads in wait states.
+
 Clocks, resets and modes
 ------------------------
 
@@ -649,8 +862,8 @@ domain's synchronizer sees it and idles its half of every handshake. While
 and ``ref_ready`` are low and ``out_valid`` is low. While ``presetn`` is low,
 ``apb_ready`` is low.
 
-The core holds no configuration of its own between bursts. At the start of
-each hop's processing, ahead of its reference transform, the sequencer
+The core holds no configuration of its own between bursts. Once the beam
+frames of a hop are stored, and ahead of its ring store, the sequencer
 requests a snapshot of the whole register set. The
 register file holds its values stable from seeing the request until the
 request falls, and stalls APB writes meanwhile. The snapshot is used only if

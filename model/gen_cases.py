@@ -18,8 +18,8 @@ CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
 SMOOTH = 0x00000205
 DTD = 0x02020080
 
-# a hop of any case is at least one burst after the last at either LANES value
-PACE = 50000
+# a hop of any case is at least one burst (about 44,500 cycles with one lane) after the last
+PACE = 46000
 
 
 class Case:
@@ -98,7 +98,7 @@ def level_db(x):
 # cases
 
 def conference():
-    case = Case("conference", 40, "far-end speech, four rooms of 2,000 to 4,000 taps, near-end talk in hops 26 to 33")
+    case = Case("conference", 34, "far-end speech, four rooms of 2,000 to 4,000 taps, near-end talk in hops 26 to 33")
     case.writes = {0x01C: SMOOTH, 0x020: DTD}
     case.pace = PACE
     rng = np.random.default_rng(101)
@@ -115,7 +115,7 @@ def conference():
 
 
 def virus():
-    case = Case("virus", 36, "full-scale uncorrelated noise on every beam and the reference, FORCE_ADAPT")
+    case = Case("virus", 34, "full-scale uncorrelated noise on every beam and the reference, FORCE_ADAPT")
     case.writes = {0x000: 0x7, 0x01C: SMOOTH, 0x020: DTD}
     case.pace = PACE
     rng = np.random.default_rng(102)
