@@ -121,10 +121,10 @@ equivalence: $(PLACED)
 # What every landing runs, in one make so that every step sees the same sources.
 ci: signoff-checks place equivalence early check-floorplan
 
-# The design and bench checks join once design.json names a bench.
-SIGNOFF_CHECKS := $(shell python3 -c 'import json; print("lock,design,bench" if json.load(open("design.json")).get("bench") else "lock")' 2>/dev/null || echo lock)
+# design, bench and mutants checks of the sign-off command
+SIGNOFF_CHECKS = lock,design,bench,mutants
 signoff-checks:
-	signoff run -j 4 $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff-early/checks
+	signoff run -j 8 $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff-early/checks
 
 clean:
 	rm -rf $(BUILD) build/signoff-early
