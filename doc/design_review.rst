@@ -102,7 +102,8 @@ Limits, errors and mode changes
      - Eight equal chains and one APB chain cannot both hold.
      - low
      - Seven clk chains within 10% and one shorter pclk chain.
-     - floorplan and scan check (*open*: scan is not stitched yet)
+     - ``make check-floorplan`` on the placed layout: seven clk chains of
+       938 to 939 flops and one pclk chain of 213, each of one domain
 
 Budgets
 -------
@@ -184,8 +185,9 @@ Second review
      - After ``rst_n`` or a clear both streams restart at position 0 and
        both sources must restart from the same sample time; READY and its
        interrupt tell software.
-     - bench run ``test=resets`` (core reset with unequal leads, restarted
-       aligned)
+     - bench run ``test=resets`` (core reset in mid-traffic, both streams
+       restarted aligned); a reset with the beams leading by many frames is
+       *open*
    * - R4
      - ``presetn`` asserted at the core's capture edge gives a mixed
        configuration that the core takes as complete.
