@@ -16,3 +16,5 @@ EQUIV_RUN = $(EQUIV) --config
 EQUIV_REF = $(SYNTH) ref
 # a log line that shows a constraint matching nothing
 PNR_UNMATCHED = \[WARNING STA-03[0-9]+\] .* not found
+# four-state simulation of a file list, cell models without timing: top, list
+SIM_RUN = $(SIM) sim --threads 4 --seed 1 -nospecify -DFUNCTIONAL --top $(1) -f $(2)
