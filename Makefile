@@ -126,6 +126,44 @@ SIGNOFF_CHECKS = lock,design,bench,mutants
 signoff-checks:
 	signoff run -j 8 $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff-early/checks
 
+# four-state and scan simulations with the kit's cell and SRAM models
+.PHONY: xcheck scan-shift clock-check
+CHECKS = build/checks
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SIM_MODELS = $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach size,2048x64 512x64 512x32 256x32,$(SRAM_MODELS)/RM_IHPSG13_1P_$(size)_c2_bm_bist.v)
+
+# control outputs known after both resets, on the RTL and a netlist
+XCHECK_NETLIST ?= $(BUILD)/3_place.v
+xcheck: $(PLACED)
+	@mkdir -p $(CHECKS)/xcheck
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) tests/reset_xcheck_tb.sv > $(CHECKS)/xcheck/rtl.f
+	printf '%s\n' $(XCHECK_NETLIST) $(SIM_MODELS) tests/reset_xcheck_tb.sv > $(CHECKS)/xcheck/netlist.f
+	$(call SIM_RUN,reset_xcheck_tb,$(CHECKS)/xcheck/rtl.f) > $(CHECKS)/xcheck/rtl.log 2>&1 || { tail -20 $(CHECKS)/xcheck/rtl.log; exit 1; }
+	$(call SIM_RUN,reset_xcheck_tb,$(CHECKS)/xcheck/netlist.f) > $(CHECKS)/xcheck/netlist.log 2>&1 || { tail -20 $(CHECKS)/xcheck/netlist.log; exit 1; }
+	@grep -H 'reset xcheck PASS' $(CHECKS)/xcheck/rtl.log $(CHECKS)/xcheck/netlist.log
+
+# every chain shifts a pattern through in exactly its stitched length
+SCAN_NETLIST ?= $(BUILD)/3_place.v
+scan-shift: $(PLACED) check-floorplan
+	@mkdir -p $(CHECKS)/scan
+	printf '%s\n' $(SCAN_NETLIST) $(SIM_MODELS) tests/scan_shift_tb.sv > $(CHECKS)/scan/netlist.f
+	lengths=$$(python3 scripts/scan_lengths.py $(BUILD)/check_floorplan.log); \
+	  $(call SIM_RUN,scan_shift_tb,$(CHECKS)/scan/netlist.f) $$lengths > $(CHECKS)/scan/netlist.log 2>&1 || { tail -20 $(CHECKS)/scan/netlist.log; exit 1; }
+	@grep 'scan shift' $(CHECKS)/scan/netlist.log
+
+# insertion delay and skew of both clocks, every mode at both corners
+CLOCK_DB ?= $(BUILD)/4_cts.odb
+clock-check:
+	@mkdir -p $(CHECKS)/clock
+	@status=0; for mode in func shift capture; do for corner in slow fast; do \
+	  log=$(CHECKS)/clock/$$mode.$$corner.log; \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/aec_$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    $(PNR_RUN) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
+	  grep '^clock tree' $$log || { tail -20 $$log; status=1; }; \
+	done; done; exit $$status
+
 clean:
 	rm -rf $(BUILD) build/signoff-early
 
