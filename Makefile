@@ -119,7 +119,7 @@ equivalence: $(PLACED)
 	@tail -5 $(EQUIV_DIR)/equivalence.log
 
 # What every landing runs, in one make so that every step sees the same sources.
-ci: signoff-checks place equivalence early check-floorplan
+ci: signoff-checks place equivalence early check-floorplan xcheck scan-shift
 
 # design, bench and mutants checks of the sign-off command
 SIGNOFF_CHECKS = lock,design,bench,mutants
