@@ -144,7 +144,9 @@ Runs
    * - ``+test=wrburst``
      - wrburst, 8 hops, fast
      - every configuration register written inside a burst, 3,000 cycles
-       after its snapshot; the following bursts match the model
+       after its snapshot; the following bursts match the model. From hop
+       6 on, DELTA is 2^29, which puts the top bit of every bin's
+       regularized power at bit 29.
      - interface, APB write during a burst; L2
    * - ``+test=lead``
      - short, first 4 hops twice
@@ -190,6 +192,11 @@ Not checked
 * ``IRQ_STATUS.BURST`` within eight pclk cycles of the burst end, and
   whether ``IRQ_STATUS.READY`` is set after ``presetn`` alone, are not judged.
 * ``rst_n`` is asserted inside one snapshot hold, not in every cycle of it.
+* The end of the snapshot guard is not judged to the cycle. A ``presetn``
+  that falls between the end of the hold and 8 pclk cycles after it may give
+  either set, because the specification places the guard four core cycles
+  after the internal acknowledge falls and leaves free both the pclk edge of
+  that fall and whether the fourth cycle is included.
 * A reset of the core alone is tested with both streams level; the case of
   the beams leading the reference by many frames at the moment of the reset
   is covered by the restart rule of the interface document, not by a run.

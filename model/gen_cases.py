@@ -183,6 +183,7 @@ def wrburst():
     case = Case("wrburst", 8, "register writes between bursts, each applied from its hop on")
     case.writes = {0x01C: SMOOTH, 0x020: DTD}
     case.notes.append("PSHIFT stays 5 in every write")
+    case.notes.append("from hop 6 on, DELTA of 2^29 puts the top bit of every bin's regularized power at bit 29")
     case.writes_at = [
         (2, 0x014, 0x00001000),
         (2, 0x018, 0x00000800),
@@ -191,6 +192,7 @@ def wrburst():
         (4, 0x01C, 0x00000305),
         (5, 0x020, 0x03010060),
         (6, 0x000, 0x00000003),
+        (6, 0x018, 0x20000000),
         (7, 0x000, 0x00000005),
         (7, 0x014, 0x00000400),
     ]
