@@ -611,14 +611,34 @@ and the burst ends when every task has ended or been skipped.
 Latency
 ~~~~~~~
 
-With two lanes the engine is the critical resource. Counted from the end of
-the reference transform, ``P0`` starts after ``F0`` (4,096 cycles) and the
-four chains take about 4 x 4,900 cycles, so the output pass of channel 3
-ends near 24,000 cycles; the reference transform adds about 1,700 when the
-last reference sample arrives together with the last beam frame. Run
+With one lane the lane is the critical resource. The filter passes of the
+four channels take 4 x 4,108 cycles, and ``P3``, the last engine chain,
+cannot reach its step pass before the update of channel 2 has ended, so the
+output pass of channel 3 ends about 33,000 cycles after the burst starts.
+The reference transform adds about 1,900 cycles when the last reference
+sample arrives together with the last beam frame. With two lanes the engine
+is critical instead and the latency falls to about 25,000 cycles. Run
 channel after channel, the same work would take about 63,000 cycles, over
-the 46,080-cycle limit. The reference model runs this schedule and reports
-the latency for both ``LANES`` values.
+the 46,080-cycle limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Latency, schedule model
+     - Burst, schedule model
+     - Latency, testbench
+   * - 1
+     - 33,648 to 34,448
+     - 43,097 to 44,532
+     - 33,673 (``+test=conference``)
+   * - 2
+     - 25,434 to 26,486
+     - 34,883 to 36,570
+     - 25,453
+
+The model's range spans transforms of 1,300 and 1,400 cycles; the engine
+takes 1,290.
 
 Control
 -------
