@@ -122,7 +122,7 @@ equivalence: $(PLACED)
 ci: signoff-checks place equivalence early check-floorplan xcheck scan-shift
 
 # design, bench and mutants checks of the sign-off command
-SIGNOFF_CHECKS = lock,design,bench,mutants
+SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
 signoff-checks:
 	signoff run -j 8 $(SIGNOFF_CONFIG) --only $(SIGNOFF_CHECKS) --out build/signoff-early/checks
 
