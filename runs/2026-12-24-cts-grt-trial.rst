@@ -56,3 +56,6 @@ Next
   onto Metal4 and Metal5 with a lower adjustment there, and reconsider where
   the lane's cells sit (under its banks rather than at the middle), before
   any detailed routing.
+
+The trial's script is ``runs/scripts/cts-grt-trial.tcl``, run under the
+router from the top of the repository on ``build/flow/3_place.odb``.

@@ -4,3 +4,4 @@ run,stage,rtl,lanes,cells,die_um,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-23-place-first,detailed placement with scan,full top,2,83938,7486.56 x 1515.78,0.000,0.000,-0.345,0.098,,6187069
 2026-12-24-place-one-lane,detailed placement,full top,1,62553,7326.72 x 1481.76,0.583,0.000,-0.324,not recorded,,5683406
 2026-12-24-cts-grt-trial,global route (trial),full top,1,62553,7326.72 x 1481.76,0.251,0.000,-3.708,2184,,
+2026-12-24-cts-first,clock tree (experiment),full top,1,63605,7326.72 x 1481.76,0.655,0.000,-1.639,,,
