@@ -37,7 +37,7 @@ define input_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place report early check-floorplan equivalence ci signoff-checks clean FORCE
+.PHONY: all synth floorplan place cts route final report early check-floorplan equivalence ci signoff-checks clean FORCE
 all: place
 
 # synthesis
@@ -81,6 +81,55 @@ $(PLACED): $(BUILD)/sums/place.sum
 	$(call stage_check,place,$@)
 
 place: $(PLACED)
+
+# clock tree, hold and setup repair
+CTS_DB = $(BUILD)/4_cts.odb
+$(BUILD)/sums/cts.sum: FORCE $(PLACED)
+	$(call input_sum,$(PLACED) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/check_stage.tcl constraints/*.sdc,)
+
+$(CTS_DB): $(BUILD)/sums/cts.sum
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/4_* $(ORFS_LOGS)/5_* $(ORFS_LOGS)/6_*
+	cp $(PLACED) $(ORFS_RESULTS)/3_place.odb
+	cp $(ORFS_RESULTS)/2_floorplan.sdc $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $@
+	cp $(ORFS_RESULTS)/4_cts.sdc $(BUILD)/4_cts.sdc
+	$(call stage_check,cts,$@)
+
+cts: $(CTS_DB)
+
+# global and detailed routing, antenna repair and filler cells
+ROUTED = $(BUILD)/5_route.odb
+$(BUILD)/sums/route.sum: FORCE $(CTS_DB)
+	$(call input_sum,$(CTS_DB) flow/config.mk flow/fastroute.tcl flow/check_stage.tcl,)
+
+$(ROUTED): $(BUILD)/sums/route.sum
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/5_* $(ORFS_LOGS)/6_*
+	cp $(CTS_DB) $(ORFS_RESULTS)/4_cts.odb
+	cp $(BUILD)/4_cts.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-route
+	cp $(ORFS_RESULTS)/5_route.odb $@
+	cp $(ORFS_RESULTS)/5_route.sdc $(BUILD)/5_route.sdc
+	cp $(ORFS_REPORTS)/congestion.rpt $(BUILD)/congestion.rpt 2>/dev/null || true
+	$(call stage_check,route,$@)
+
+route: $(ROUTED)
+
+# metal fill, final report, netlist, DEF and the merged GDS
+FINAL = $(BUILD)/6_final.odb
+$(BUILD)/sums/final.sum: FORCE $(ROUTED)
+	$(call input_sum,$(ROUTED) flow/config.mk flow/check_stage.tcl,)
+
+$(FINAL): $(BUILD)/sums/final.sum
+	rm -f $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*
+	cp $(ROUTED) $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD)/5_route.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) do-finish do-gds
+	for f in 6_final.def 6_final.v 6_final.sdc 6_final.gds; do cp $(ORFS_RESULTS)/$$f $(BUILD)/$$f; done
+	cp $(ORFS_RESULTS)/6_final.odb $@
+	$(call stage_check,final,$@)
+
+final: $(FINAL)
 
 # The check reads the committed constraints afresh on the stage's database.
 define stage_check

@@ -47,9 +47,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
 export OR_SEED = 1
 
-# clock tree
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clock tree: the SRAM clock pins come off the net while the register tree is built, and are
+# hung back on it with a lead; ports are timed against the tree before setup and hold repair
+export CTS_ARGS = -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -sink_clustering_size 8
+export PRE_CTS_TCL = $(AEC_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(AEC_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# routing and fill: filler cells only, since decap cells break the kit's Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # runs
 export NUM_CORES = 4

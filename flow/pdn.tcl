@@ -26,7 +26,9 @@ set row_height 3.78
 set strap_width 1.38
 set strap_pitch [expr {4 * $row_height}]
 set strap_space [expr {2 * $row_height - $strap_width}]
-set strap_offset [expr {$row_height / 2.0 - $strap_width / 2.0}]
+# the offset places a strap's centre line, here midway between two rails: the via pads of the
+# rail stacks reach 0.63 um either side of a rail, and a strap nearer than that shorts them
+set strap_offset [expr {$row_height / 2.0}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
