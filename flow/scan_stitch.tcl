@@ -52,6 +52,28 @@ proc aec_output_net {inst pin} {
   return $net
 }
 
+# a constant driver and the tie cell behind it, once nothing else reads them
+proc aec_remove_tie_driver {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    set sinks 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { lappend drivers [$iterm getInst] } else { incr sinks }
+    }
+    if {$sinks == 0 && [llength [$net getBTerms]] == 0} {
+      foreach driver $drivers {
+        if {[string match sg13g2_tie* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
+      }
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
 # flops by domain
 set roots {}
 set domains [dict create clk {} pclk {}]
@@ -112,11 +134,16 @@ foreach chain $chains {
     set from [aec_output_net $inst Q]
   }
 
-  # the port leaves its tie-off for a new net from the gated chain end
+  # The port keeps its net, whose tie-off and buffer go: a second net of the port's name
+  # would be merged with the port when the layout is read back from DEF.
   set port [$block findBTerm "scan_out\[$index\]"]
-  $port disconnect
-  set out_net [odb::dbNet_create $block "scan_out_chain_$index"]
-  $port connect $out_net
+  set out_net [$port getNet]
+  set drivers {}
+  foreach iterm [$out_net getITerms] {
+    if {![$iterm isOutputSignal]} { error "scan_out\[$index\] is read inside the block" }
+    lappend drivers [$iterm getInst]
+  }
+  foreach driver $drivers { aec_remove_tie_driver $driver }
   set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$index"]
   [$gate findITerm A] connect $from
   [$gate findITerm B] connect $test_mode

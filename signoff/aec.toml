@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# registers sit at word addresses
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]"]
+reason = "the APB byte offset is ignored, since every register is 32 bits wide at a word address"
+
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 
