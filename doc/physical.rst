@@ -32,7 +32,7 @@ utilization of 53% (cells and macros over the core) at an aspect of 5:1.
 ``flow/outline.mk`` holds the outline in use; it is written by
 ``flow/outline.tcl`` from the netlist and copied into ``flow/`` so that a
 change of the netlist cannot move the die, the supply taps or the pins. The
-outline is frozen at RTL freeze.
+outline is frozen with the RTL (specification, RTL freeze).
 
 Macros
 ------

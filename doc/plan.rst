@@ -621,6 +621,30 @@ is critical instead and the latency falls to about 25,000 cycles. Run
 channel after channel, the same work would take about 63,000 cycles, over
 the 46,080-cycle limit.
 
+RTL freeze
+----------
+
+The RTL is frozen with ``LANES = 1``. The outline is fixed from the frozen
+netlist for 53.00% starting utilization at an aspect of 5:1, and the supply
+taps follow from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 7,326.72 x 1,481.76 um
+   * - Core
+     - 7,312.32 x 1,466.64 um
+   * - VDD taps, TopMetal1
+     - x = 915.84, 2,747.52, 4,579.20 and 6,410.88 um at y = 740.88 um
+   * - VSS taps, TopMetal1
+     - 15 um east of each VDD tap
+
+A later change of the RTL needs a reason from a report, a review or a failing
+test, and is recorded with it.
+
 .. list-table::
    :header-rows: 1
 
