@@ -18,3 +18,5 @@ EQUIV_REF = $(SYNTH) ref
 PNR_UNMATCHED = \[WARNING STA-03[0-9]+\] .* not found
 # four-state simulation of a file list, cell models without timing: top, list
 SIM_RUN = $(SIM) sim --threads 4 --seed 1 -nospecify -DFUNCTIONAL --top $(1) -f $(2)
+# power of one window from a dump: the router reads part of a VCD and gives net activity to pins
+POWER_SCRIPT = tools/power_window.tcl
