@@ -208,10 +208,57 @@ clock-check:
 	@mkdir -p $(CHECKS)/clock
 	@status=0; for mode in func shift capture; do for corner in slow fast; do \
 	  log=$(CHECKS)/clock/$$mode.$$corner.log; \
-	  CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/aec_$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	  CLOCK_DB=$(CLOCK_DB) CLOCK_SDC=constraints/aec_$$mode.sdc CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SPEF_DIR=$(CLOCK_SPEF_DIR) \
 	    $(PNR_RUN) scripts/check_clock_tree.tcl > $$log 2>&1 || status=1; \
 	  grep '^clock tree' $$log || { tail -20 $$log; status=1; }; \
 	done; done; exit $$status
+
+# The whole level from the sources: GDS, the sign-off command and the project's own checks on
+# the final netlist and layout. It fails unless the verdict is SIGNOFF PASS and every own check
+# passes, and runs every check however an earlier one ended. The power simulations need only
+# the netlist, so they run beside the sign-off command; their analyses wait for its parasitics.
+.PHONY: signoff
+FINAL_NETLIST = $(BUILD)/6_final.v
+SIGNOFF_ARGS ?=
+SIGNOFF_SPEF = build/signoff/aec/parasitics
+OWN_CHECKS = check-floorplan xcheck scan-shift clock-check sram-lead power-compare
+signoff: $(FINAL)
+	@status=0; \
+	$(MAKE) --no-print-directory power-compare POWER_ARGS=--simulate-only > build/power-simulate.log 2>&1 & power=$$!; \
+	signoff run -j 8 $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
+	tail -1 build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log || status=1; \
+	wait $$power || { tail -5 build/power-simulate.log; echo "own check power-compare: simulation FAIL"; status=1; }; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own check $$check"; \
+	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	    CLOCK_DB=$(FINAL) LEAD_DB=$(FINAL) CLOCK_SPEF_DIR=$(SIGNOFF_SPEF) LEAD_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	    POWER_ARGS=--reuse || { echo "own check $$check FAIL"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "make signoff: not signed off"; fi; exit $$status
+
+# each SRAM clock pin ahead of its own registers by 0.2 to 0.4 ns at the slow corner
+.PHONY: sram-lead
+LEAD_DB ?= $(BUILD)/6_final.odb
+sram-lead:
+	@mkdir -p $(CHECKS)/lead
+	@LEAD_DB=$(LEAD_DB) LEAD_SDC=constraints/aec_func.sdc LEAD_CORNER=slow LEAD_SPEF=$(LEAD_SPEF) \
+	  $(PNR_RUN) scripts/check_sram_lead.tcl > $(CHECKS)/lead/slow.log 2>&1 || status=1; \
+	  grep '^sram lead' $(CHECKS)/lead/slow.log; exit $${status:-0}
+
+# power of the virus and conference bursts and of the memory clear on the final netlist
+.PHONY: power-compare
+POWER_NETLIST ?= $(BUILD)/6_final.v
+POWER_DB ?= $(BUILD)/6_final.odb
+POWER_SPEF ?=
+POWER_ARGS ?=
+POWER_DIR = $(CHECKS)/power
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+power-compare:
+	@mkdir -p $(POWER_DIR)
+	printf '%s\n' $(POWER_NETLIST) $(SIM_MODELS) tests/power_window_tb.sv $(BENCH_FILES) > $(POWER_DIR)/netlist.f
+	python3 scripts/power_compare.py --netlist $(POWER_NETLIST) --sim "$(call SIM_RUN,power_window_tb,$(POWER_DIR)/netlist.f)" \
+	  --pnr "$(PNR_RUN)" --power-script $(POWER_SCRIPT) --db $(POWER_DB) --sdc $(FLOW_SDC) --libs "$(SLOW_LIBS)" --spef "$(POWER_SPEF)" \
+	  --out $(POWER_DIR) $(POWER_ARGS) | tee $(POWER_DIR)/summary.log
 
 clean:
 	rm -rf $(BUILD) build/signoff-early

@@ -45,6 +45,10 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 0.1
+# repair leaves room for the difference between estimated and extracted wires: without it,
+# 14 nets were over Liberty's 300 fF and four pins over its slew limit after extraction
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 export OR_SEED = 1
 
 # clock tree: the SRAM clock pins come off the net while the register tree is built, and are

@@ -113,6 +113,7 @@ foreach name $::aec_sram_clocks {
   set nets {}
   foreach candidate $candidates {
     lassign $candidate net time x y
+    if {[llength [$net getITerms]] > 8} continue
     set distance [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]
     if {$distance <= $radius && $time <= $target - 0.05 && $time >= $target - 0.8} {
       set cost [expr {abs($time + 0.15 - $target) + 0.0002 * $distance}]

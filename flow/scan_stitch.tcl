@@ -145,12 +145,23 @@ foreach chain $chains {
   }
   foreach driver $drivers { aec_remove_tie_driver $driver }
   set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_out_gate_$index"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$index"]
   [$gate findITerm A] connect $from
   [$gate findITerm B] connect $test_mode
-  [$gate findITerm X] connect $out_net
+  [$gate findITerm X] connect $gated_net
   lassign [[lindex $flops end] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # every port has a buffer of its own beside its pin
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $out_net
+  set pin_box [$port getBBox]
+  $buffer setLocation [expr {min(max([$pin_box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 10000)}] \
+    [expr {min(max([$pin_box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 10000)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
 
   set line [format "chain %d %-4s %5d flops, from %s to %s" $index $domain [llength $flops] \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]

@@ -17,7 +17,12 @@ read_db $::env(CLOCK_DB)
 read_sdc $::env(CLOCK_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(CLOCK_SPEF_DIR)] && $::env(CLOCK_SPEF_DIR) ne ""} {
+  read_spef $::env(CLOCK_SPEF_DIR)/$cell_corner.spef
+  puts "clock tree: parasitics from $::env(CLOCK_SPEF_DIR)/$cell_corner.spef"
+} else {
+  estimate_parasitics -placement
+}
 
 # The limits describe the tree itself, so the OCV derates of the constraints are taken
 # off here. Timing sign-off applies them to the paths.
