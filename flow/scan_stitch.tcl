@@ -127,7 +127,18 @@ foreach chain $chains {
     set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
   }
 
-  set from [aec_port_net "scan_in\[$index\]"]
+  # each chain starts at a buffer of its own beside the scan_in pin
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set in_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_in_buffer_$index"]
+  set from [odb::dbNet_create $block "scan_in_buffered_$index"]
+  [$in_buffer findITerm A] connect [aec_port_net "scan_in\[$index\]"]
+  [$in_buffer findITerm X] connect $from
+  set pin_box [$in_port getBBox]
+  set core [$block getCoreArea]
+  $in_buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 10000)}] \
+    [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  $in_buffer setPlacementStatus PLACED
+  $in_buffer setDoNotTouch 1
   foreach inst $flops {
     [$inst findITerm SCE] connect $scan_en
     [$inst findITerm SCD] connect $from
@@ -149,18 +160,21 @@ foreach chain $chains {
   [$gate findITerm A] connect $from
   [$gate findITerm B] connect $test_mode
   [$gate findITerm X] connect $gated_net
-  lassign [[lindex $flops end] getLocation] x y
-  $gate setLocation $x $y
-  $gate setPlacementStatus PLACED
 
-  # every port has a buffer of its own beside its pin
+  # The gate and the port's own buffer sit at the pin. The net between them is constant in
+  # functional mode, where repair leaves it alone, so the long wire from the chain's end is
+  # kept on the flop's side.
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_out_buffer_$index"]
   [$buffer findITerm A] connect $gated_net
   [$buffer findITerm X] connect $out_net
   set pin_box [$port getBBox]
-  $buffer setLocation [expr {min(max([$pin_box xMin], [[$block getCoreArea] xMin]), [[$block getCoreArea] xMax] - 10000)}] \
-    [expr {min(max([$pin_box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 10000)}]
-  $buffer setPlacementStatus PLACED
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 10000)}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 10000)}]
+  foreach inst [list $gate $buffer] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
   $buffer setDoNotTouch 1
 
   set line [format "chain %d %-4s %5d flops, from %s to %s" $index $domain [llength $flops] \
