@@ -74,8 +74,9 @@ Limits, errors and mode changes
        power, outside the sign-off power window.
      - high
      - The clear writes at most two deep macros a cycle (10,752 cycles).
-     - power of the clear window against the burst on the final netlist
-       (*open*: needs the routed layout)
+     - ``make power-compare``: the clear window's power against the virus
+       burst's on the final netlist with extracted parasitics (first routed
+       netlist: 11.2 mW against 36.7 mW)
    * - L2
      - A reset of one domain alone left the core and the register file
        disagreeing; writes during a burst reached some channels only.
@@ -128,26 +129,31 @@ Budgets
      - medium
      - The project's clock script measures every sink; the taps are given as
        power sources.
-     - clock script (*open*: needs the clock tree); early sign-off with the
-       four taps
+     - ``make clock-check`` on the final layout, every mode at both corners
+       (first routed layout: 2.31 ns and 0.53 ns at the slow corner);
+       sign-off's IR check fed at the four taps
    * - B3
      - A lane does not fit the channel under its cluster.
      - medium
      - Lane cells may spread into the nearer strip end at about 65% density.
-     - density map after global placement; global-route congestion
-       (*open*)
+     - density map after global placement; global-route congestion of the
+       first full pass (37 tracks over on 33 gcell edges, none at the gaps
+       or the channel's mouths; detailed routing clean)
    * - B4
      - SRAM clocks balanced with the registers leave 0.70 ns of read margin
        and need about 1 ns of hold.
      - medium
      - Each SRAM clock pin is clocked 0.2 to 0.4 ns ahead of its registers.
-     - slow and fast timing after the tree (*open*)
+     - slow and fast timing after the tree (met in every mode);
+       ``make sram-lead`` (*open*: the registers of most SRAMs spread beyond
+       the 0.2 ns window)
    * - B5
      - 124 pins do not fit a 60 um gap with halos.
      - low
      - Gaps of about 100 um, pins on Metal2 and Metal4, stream interfaces at
        the gap mouths.
-     - pin-placement log; global-route congestion at the gaps
+     - pin-placement log; global-route congestion at the gaps (no
+       overflow there in the first full pass)
 
 Second review
 -------------

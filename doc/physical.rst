@@ -93,8 +93,10 @@ Power grid
      - none
      - belongs to the chip
 
-The Metal5 straps stay under 1.4 um because a wider Metal5 shape needs two
-cuts in every via, and the rail stacks beside it then fail. At that width
+Each Metal5 strap is centred midway between two rails, clear of the via pads
+of the rail stacks, which reach 0.63 um either side of a rail. The Metal5
+straps stay under 1.4 um because a wider Metal5 shape needs two cuts in every
+via, and the rail stacks beside it then fail. At that width
 about three quarters of the channel's Metal5 tracks stay free for signals,
 against the 60% that the plan requires.
 
@@ -121,4 +123,33 @@ skew under 0.6 ns over every sink, SRAM clock pins included. The read of a
 2048x64 macro (9.04 ns at the slow corner, 9.50 ns with 5% OCV) leaves
 ``10.85 - 0.33 - 9.50 - 0.32 = 0.70 ns`` for skew and wire to the capture
 flop, so each SRAM clock pin is to be clocked 0.2 to 0.4 ns ahead of its own
-registers. The tree has not been built yet.
+registers.
+
+The tree builder would put the SRAM clock pins on a short tree of their own,
+up to 2.65 ns ahead of the flops. The clock stage therefore takes them off the
+clock net, builds the tree on the registers alone (root ``sg13g2_buf_16``,
+buffers ``sg13g2_buf_4`` to ``sg13g2_buf_16``, clusters of eight to keep
+Liberty's fanout limit), and then hangs each SRAM clock pin on a tree net
+through a buffer of its own. The net and the buffer size are chosen by trial,
+so that the midpoint of the arrivals at the SRAM's own registers falls 0.3 ns
+after its pin. A tree net that already drives eight pins is not used. The own
+registers are those that drive the SRAM's address, data and control inputs
+(BIST inputs aside) and those that capture its read data. The ports are then
+timed against the built tree, and setup and hold are repaired with a hold
+margin of 0.1 ns.
+
+The tree's registers spread by about 0.2 ns at each SRAM, so the lead of 0.2
+to 0.4 ns is not held at every register (``make sram-lead``). Timing closes
+in every mode at both corners without it.
+
+Routing
+-------
+
+Signals run on Metal2 to Metal5. Global routing takes 0.3 off Metal2 for the
+cells' pin access and 0.15 off Metal3 to Metal5. The channel carries every
+bank's buses east-west on Metal3 and Metal5, the only horizontal signal
+layers, since the SRAMs block Metal1 to Metal4 and nothing can turn north or
+south above them. With 0.3 off every layer the channel overflowed by 949
+tracks. Antennas are repaired with jumpers and diodes after detailed routing.
+Filler cells close the rows, and no decap cell is used, since the kit's decap
+cells break its Metal1 spacing rule.
