@@ -37,7 +37,7 @@ define input_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final report early check-floorplan equivalence ci signoff-checks clean FORCE
+.PHONY: all synth floorplan place cts route final views report early check-floorplan equivalence ci signoff-checks clean FORCE
 all: place
 
 # synthesis
@@ -130,6 +130,27 @@ $(FINAL): $(BUILD)/sums/final.sum
 	$(call stage_check,final,$@)
 
 final: $(FINAL)
+
+# The chip's views of the block: the abstract LEF and a timing model a corner, each corner
+# in a session of its own, since with several loaded the fast model takes the slow corner's
+# clock-to-output. The constraints lose their driving cells first, or the clock port's
+# driver would count into every arc.
+.PHONY: views
+VIEWS = $(BUILD)/views
+TYP_SRAM_LIBS = $(foreach size,2048x64 512x64 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+views: $(FINAL)
+	@mkdir -p $(VIEWS)
+	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_views.odb
+	cp $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(ORFS_RESULTS)/6_final.sdc > $(ORFS_RESULTS)/6_views.sdc
+	for corner in fast typ slow; do \
+	  $(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner ADDITIONAL_TYP_LIBS="$(TYP_SRAM_LIBS)" \
+	    > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
+	  cp $(ORFS_RESULTS)/aec_$$corner.lib $(VIEWS)/aec_$$corner.lib; \
+	done
+	cp $(ORFS_RESULTS)/aec.lef $(VIEWS)/aec.lef
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(ORFS_RESULTS)/6_final.spef $(VIEWS)/
+	@ls $(VIEWS)
 
 # The check reads the committed constraints afresh on the stage's database.
 define stage_check

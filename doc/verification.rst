@@ -200,6 +200,9 @@ Not checked
 * A reset of the core alone is tested with both streams level; the case of
   the beams leading the reference by many frames at the moment of the reset
   is covered by the restart rule of the interface document, not by a run.
-* ``out_data`` while ``out_valid`` is low, the scan ports and the test modes.
-* The memory clear's power (L1) and the chain lengths (L5) are left to the
-  power and scan scripts.
+* ``out_data`` while ``out_valid`` is low.
+* The scan ports and the test modes are left to the scan shift simulation of
+  the final netlist and to timing in shift and capture mode.
+* The memory clear's power (L1) and the burst powers are left to the power
+  comparison on the final netlist, and the chain lengths (L5) to the
+  floorplan and scan scripts.
