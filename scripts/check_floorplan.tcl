@@ -260,6 +260,21 @@ proc sinks {net} {
   }
   return $found
 }
+# a port on the net or behind buffers
+proc reaches_port {net name} {
+  if {$net eq "NULL"} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $name} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf} [[$inst getMaster] getName]] && [reaches_port [[$inst findITerm X] getNet] $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc clock_root {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] { return [$bterm getName] }
@@ -302,10 +317,7 @@ for {set index 0} {$index < 8} {incr index} {
         dict set domains [clock_root [[$inst findITerm CLK] getNet]] 1
         set next [[$inst findITerm Q] getNet]
       } elseif {[string match scan_out_gate* [$inst getName]]} {
-        set out [[$inst findITerm X] getNet]
-        foreach bterm [$out getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$index\]"} { set ended 1 }
-        }
+        if {[reaches_port [[$inst findITerm X] getNet] "scan_out\[$index\]"]} { set ended 1 }
       }
     }
     set net $next
