@@ -130,7 +130,8 @@ Budgets
      - The project's clock script measures every sink; the taps are given as
        power sources.
      - ``make clock-check`` on the final layout, every mode at both corners
-       (first routed layout: 2.31 ns and 0.53 ns at the slow corner);
+       (*open*: 2.514 ns and 0.714 ns at the slow corner on the final
+       layout, skew over the 0.6 ns limit);
        sign-off's IR check fed at the four taps
    * - B3
      - A lane does not fit the channel under its cluster.
@@ -145,8 +146,8 @@ Budgets
      - medium
      - Each SRAM clock pin is clocked 0.2 to 0.4 ns ahead of its registers.
      - slow and fast timing after the tree (met in every mode);
-       ``make sram-lead`` (*open*: the registers of most SRAMs spread beyond
-       the 0.2 ns window)
+       ``make sram-lead`` (*open*: no SRAM within the window on the final
+       layout)
    * - B5
      - 124 pins do not fit a 60 um gap with halos.
      - low
