@@ -103,12 +103,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Four taps a rail on the centre line at x = W(2i+1)/8 of the die, on TopMetal1 straps 10 um
-# wide. Each VSS tap lies on the strap 15 um east of its VDD tap.
-[power]
-sources.VDD = [["TopMetal1", 915.84, 740.88], ["TopMetal1", 2747.52, 740.88], ["TopMetal1", 4579.20, 740.88], ["TopMetal1", 6410.88, 740.88]]
-sources.VSS = [["TopMetal1", 930.84, 740.88], ["TopMetal1", 2762.52, 740.88], ["TopMetal1", 4594.20, 740.88], ["TopMetal1", 6425.88, 740.88]]
-
 # The die is 10.8 mm2, where the kit's extra rules take over an hour on one core; a release
 # run leaves them out at this size as well.
 [decks]
