@@ -7,7 +7,7 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 
 LANES ?= 1
-BUILD = build/flow
+BUILD ?= build/flow
 SIGNOFF_CONFIG = signoff/aec.toml
 FLOW_SDC = constraints/aec_func.sdc
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
@@ -37,7 +37,7 @@ define input_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-.PHONY: all synth floorplan place cts route final views report early check-floorplan equivalence ci signoff-checks clean FORCE
+.PHONY: all synth floorplan place cts route eco final views report early check-floorplan equivalence ci signoff-checks clean FORCE
 all: place
 
 # synthesis
@@ -85,7 +85,7 @@ place: $(PLACED)
 # clock tree, hold and setup repair
 CTS_DB = $(BUILD)/4_cts.odb
 $(BUILD)/sums/cts.sum: FORCE $(PLACED)
-	$(call input_sum,$(PLACED) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/check_stage.tcl constraints/*.sdc,)
+	$(call input_sum,$(PLACED) flow/config.mk flow/cts_pre.tcl flow/clock_trunk.tcl flow/cts_post.tcl flow/check_stage.tcl constraints/*.sdc,)
 
 $(CTS_DB): $(BUILD)/sums/cts.sum
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/4_* $(ORFS_LOGS)/5_* $(ORFS_LOGS)/6_*
@@ -115,14 +115,28 @@ $(ROUTED): $(BUILD)/sums/route.sum
 
 route: $(ROUTED)
 
+# clock ECO: each SRAM's clock leaf and the register leaves sized on extracted parasitics,
+# with the resized cells routed again
+CLOCK_ECO = $(BUILD)/5_eco.odb
+$(BUILD)/sums/eco.sum: FORCE $(ROUTED)
+	$(call input_sum,$(ROUTED) flow/clock_eco.tcl flow/sram_registers.tcl flow/fastroute.tcl constraints/*.sdc,)
+
+$(CLOCK_ECO): $(BUILD)/sums/eco.sum
+	@mkdir -p $(BUILD)/eco
+	ECO_DB_IN=$(ROUTED) ECO_DB_OUT=$@ ECO_SDC=$(FLOW_SDC) ECO_DIR=$(BUILD)/eco AEC_FLOW=flow FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	  $(PNR_RUN) flow/clock_eco.tcl > $(BUILD)/eco/eco.log 2>&1 || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	@grep 'clock eco: \(round\|after\|leaves\)' $(BUILD)/eco/eco.log
+
+eco: $(CLOCK_ECO)
+
 # metal fill, final report, netlist, DEF and the merged GDS
 FINAL = $(BUILD)/6_final.odb
-$(BUILD)/sums/final.sum: FORCE $(ROUTED)
-	$(call input_sum,$(ROUTED) flow/config.mk flow/check_stage.tcl,)
+$(BUILD)/sums/final.sum: FORCE $(CLOCK_ECO)
+	$(call input_sum,$(CLOCK_ECO) flow/config.mk flow/check_stage.tcl,)
 
 $(FINAL): $(BUILD)/sums/final.sum
 	rm -f $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*
-	cp $(ROUTED) $(ORFS_RESULTS)/5_route.odb
+	cp $(CLOCK_ECO) $(ORFS_RESULTS)/5_route.odb
 	cp $(BUILD)/5_route.sdc $(ORFS_RESULTS)/5_route.sdc
 	$(ORFS) do-finish do-gds
 	for f in 6_final.def 6_final.v 6_final.sdc 6_final.gds; do cp $(ORFS_RESULTS)/$$f $(BUILD)/$$f; done

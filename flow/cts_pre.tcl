@@ -17,3 +17,5 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "cts_pre: [llength $::aec_sram_clocks] SRAM clock pins taken off [$clock_net getName]"
+
+source $::env(AEC_FLOW)/clock_trunk.tcl

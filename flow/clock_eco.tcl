@@ -1,0 +1,200 @@
+# Clock ECO on the routed database: each SRAM's clock leaf is sized again on extracted
+# parasitics at the slow corner, and the cells that change are legalized and routed again.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach size {2048x64 512x64 512x32 256x32} {
+  read_liberty $sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib
+}
+read_db $::env(ECO_DB_IN)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+unset_timing_derate
+
+proc extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# the registers below a leaf buffer, through the tree's buffers
+proc leaf_sinks {leaf} {
+  set sinks {}
+  set todo [list [[$leaf findITerm X] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate|inv)} $master]} {
+        lappend todo [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+      } else {
+        lappend sinks [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc window {pins} {
+  set times [lsort -real [lmap pin $pins { get_property $pin arrival_max_rise }]]
+  list [lindex $times 0] [lindex $times end] [expr {([lindex $times 0] + [lindex $times end]) / 2.0}]
+}
+
+proc spread {leaves} {
+  set low 1e9
+  set high -1e9
+  dict for {leaf sinks} $leaves {
+    lassign [window $sinks] early late
+    set low [expr {min($low, $early)}]
+    set high [expr {max($high, $late)}]
+  }
+  format "registers from %.3f to %.3f ns (%.3f ns)" $low $high [expr {$high - $low}]
+}
+
+proc resize_routed {block changed} {
+  # only the resized cells move: the rest stays locked while they are legalized
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  source $::env(AEC_FLOW)/fastroute.tcl
+  global_route -start_incremental
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  foreach cell $changed {
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
+    }
+  }
+  global_route -end_incremental
+  set route_args [list -or_seed 1 -verbose 1 -output_drc $::env(ECO_DIR)/route_drc.rpt]
+  detailed_route {*}$route_args
+  for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+}
+
+set block [ord::get_db_block]
+source $::env(AEC_FLOW)/sram_registers.tcl
+set registers [::aec::clock_registers]
+
+# The trunk's leaf buffers, each with the registers below it. An SRAM's leaf ends in the
+# buffer at its pin and is left to the SRAM's own sizing.
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_trunk_.*(_[ew]){4}_[0-9]+(_[0-9]+)?$} [$inst getName]]} continue
+  set sinks [leaf_sinks $inst]
+  if {[llength $sinks] == 1 && [string match *A_CLK [get_full_name [lindex $sinks 0]]]} continue
+  dict set leaves $inst $sinks
+}
+puts "clock eco: [dict size $leaves] register leaves"
+
+set leaf_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+for {set round 1} {$round <= 3} {incr round} {
+  extract $::env(ECO_DIR)/round$round.spef
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  puts "clock eco: round $round, [spread $leaves]"
+  set before [dict create]
+  foreach inst [concat [dict keys $leaves] [$block getInsts]] { dict set before $inst [[$inst getMaster] getName] }
+
+  # Leaves evened on extracted parasitics, in the first round only: the aim is the time that
+  # every leaf comes nearest to by the size of its buffer. Sizing one leaf moves its siblings
+  # on the same trunk net a little, so the sizing goes round twice.
+  if {$round == 1} {
+    set reach [dict create]
+    dict for {leaf sinks} $leaves {
+      set master [[$leaf getMaster] getName]
+      foreach candidate $leaf_masters {
+        replace_cell [$leaf getName] $candidate
+        dict lappend reach $leaf $candidate [lindex [window $sinks] 2]
+      }
+      replace_cell [$leaf getName] $master
+    }
+    set aim {}
+    set aim_cost 1e9
+    foreach time [lsort -real [concat {*}[lmap {leaf options} $reach { lmap {master mid} $options { set mid } }]]] {
+      set cost 0.0
+      dict for {leaf options} $reach {
+        set closest 1e9
+        foreach {master mid} $options { set closest [expr {min($closest, abs($mid - $time))}] }
+        set cost [expr {max($cost, $closest)}]
+      }
+      if {$cost < $aim_cost} {
+        set aim_cost $cost
+        set aim $time
+      }
+    }
+    foreach pass {1 2} {
+      dict for {leaf sinks} $leaves {
+        set best {}
+        set best_miss 1e9
+        foreach master $leaf_masters {
+          replace_cell [$leaf getName] $master
+          set miss [expr {abs($aim - [lindex [window $sinks] 2])}]
+          if {$miss < $best_miss} {
+            set best_miss $miss
+            set best $master
+          }
+        }
+        replace_cell [$leaf getName] $best
+      }
+    }
+    puts [format "clock eco: leaves sized for %.3f ns, %s" $aim [spread $leaves]]
+  }
+
+  # each SRAM's clock leaf
+  set missed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set name [$inst getName]
+    set pin_buffer [[[[$inst findITerm A_CLK] getNet] getFirstOutput] getInst]
+    set leaf_buffer [[[[$pin_buffer findITerm A] getNet] getFirstOutput] getInst]
+    set own [::aec::own_registers $name $registers]
+    if {![llength $own]} { error "$name: no registers found around the SRAM" }
+    lassign [::aec::size_sram_leaf $name $leaf_buffer $pin_buffer $own 0.3 {}] masters early late
+    puts [format "clock eco: %s by %s, %d registers lead by %.3f to %.3f ns" $name $masters [llength $own] $early $late]
+  }
+
+  set changed {}
+  dict for {inst master} $before {
+    if {[[$inst getMaster] getName] ne $master} { lappend changed $inst }
+  }
+  set changed [lsort -unique $changed]
+  puts "clock eco: round $round, [llength $changed] cells resized"
+  if {![llength $changed]} break
+  resize_routed $block $changed
+}
+
+# the leads after the ECO
+extract $::env(ECO_DIR)/eco.spef
+puts "clock eco: after routing, [spread $leaves]"
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} continue
+  set name [$inst getName]
+  set own [::aec::own_registers $name $registers]
+  set pin_time [get_property [get_pins $name/A_CLK] arrival_max_rise]
+  set times [lsort -real [lmap pin $own { get_property $pin arrival_max_rise }]]
+  puts [format "clock eco: %s, registers lead by %.3f to %.3f ns" $name \
+    [expr {[lindex $times 0] - $pin_time}] [expr {[lindex $times end] - $pin_time}]]
+}
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+write_db $::env(ECO_DB_OUT)
