@@ -47,25 +47,31 @@ proc ::aec::trunk_wire {name input x0 y0 x1 y1 {copies 1}} {
 
 # A node covering span at x has two children at x -/+ span/4, down to the leaves. Subtrees
 # without loads are left out. Returns the leaves' nets by leaf index.
-proc ::aec::trunk_node {name input x span level levels first copies} {
-  if {$level == $levels} {
-    return [list $first $input]
-  }
+proc ::aec::trunk_node {name inputs x span level levels first copies} {
   set leaves {}
   set width [expr {1 << ($levels - $level - 1)}]
   foreach side {0 1} {
+    set input [lindex $inputs [expr {min($side, [llength $inputs] - 1)}]]
     set child_first [expr {$first + $side * $width}]
     set loads 0
     foreach count [lrange $copies $child_first [expr {$child_first + $width - 1}]] { incr loads $count }
     if {!$loads} continue
     set child_name ${name}_[expr {$side ? "e" : "w"}]
     set child_x [expr {$x + ($side ? 1 : -1) * $span / 4.0}]
-    set count [expr {$level + 1 == $levels ? [lindex $copies $child_first] : 1}]
+    # A leaf has a buffer for each of its groups. The node above the leaves has one buffer
+    # for each side, so that no buffer drives more than eight.
+    if {$level + 1 == $levels} {
+      set count [lindex $copies $child_first]
+    } elseif {$level + 2 == $levels} {
+      set count [expr {([lindex $copies $child_first] > 0) + ([lindex $copies [expr {$child_first + 1}]] > 0)}]
+    } else {
+      set count 1
+    }
     set nets [::aec::trunk_wire $child_name $input $x $::aec_trunk_y $child_x $::aec_trunk_y $count]
     if {$level + 1 == $levels} {
       lappend leaves $child_first $nets
     } else {
-      lappend leaves {*}[::aec::trunk_node $child_name [lindex $nets 0] $child_x [expr {$span / 2.0}] \
+      lappend leaves {*}[::aec::trunk_node $child_name $nets $child_x [expr {$span / 2.0}] \
         [expr {$level + 1}] $levels $child_first $copies]
     }
   }
@@ -128,11 +134,11 @@ proc ::aec::build_trunk {name head_net sinks {extras {}}} {
         set net [lindex $leaf_nets $index]
         incr index
         lassign [$iterm getAvgXY] ok x y
-        set name [[$iterm getInst] getName]
-        regsub -all {[^A-Za-z0-9]+} $name _ label
+        set sram_name [[$iterm getInst] getName]
+        regsub -all {[^A-Za-z0-9]+} $sram_name _ label
         set pin_net [::aec::trunk_buffer clk_sram_$label sg13g2_buf_4 $net $x $y]
         $iterm connect $pin_net
-        dict set ::aec_sram_leaves $name [list [[$net getFirstOutput] getInst] [[$pin_net getFirstOutput] getInst]]
+        dict set ::aec_sram_leaves $sram_name [list [[$net getFirstOutput] getInst] [[$pin_net getFirstOutput] getInst]]
       }
     }
   }

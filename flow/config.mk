@@ -44,7 +44,9 @@ export PDN_TCL = $(AEC_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export HOLD_SLACK_MARGIN = 0.1
+# Hold is repaired on placement estimates, and the clock ECO after routing moves leaves by up
+# to about 0.04 ns at the fast corner: with 0.1, one SRAM address input missed by 0.011 ns.
+export HOLD_SLACK_MARGIN = 0.16
 # repair leaves room for the difference between estimated and extracted wires: without it,
 # 14 nets were over Liberty's 300 fF and four pins over its slew limit after extraction
 export CAP_MARGIN = 20
