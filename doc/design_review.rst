@@ -202,3 +202,81 @@ Second review
      - The core uses a snapshot only if the APB domain was seen out of reset
        from the request until four cycles after the acknowledge fell.
      - bench run ``test=snapshot``
+
+Clock trunk review
+------------------
+
+The changed clock tree section of the physical design document was reviewed
+against the requirements alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Nothing times the layout after the clock ECO, whose leaf moves exceed
+       the 0.1 ns hold margin.
+     - high
+     - Hold repaired with 0.16 ns; the ECO runs before sign-off timing.
+     - sign-off slack on the ECO database, every mode at both corners
+       (hold +0.014 ns, commit fb73f8b)
+   * - C2
+     - The read budget leaves out clock OCV where an SRAM and its capture
+       registers split at the root.
+     - medium
+     - None yet; the lead is nominal, and sign-off times the read with 5%
+       OCV.
+     - sign-off setup slack (+0.316 ns); *open*: a derated budget in the
+       document
+   * - C3
+     - No clock slew check; delay cells drive subtrees; the north run has
+       no repeater.
+     - medium
+     - The north run is 731 um by design; slew is limited by Liberty.
+     - sign-off electrical (passed, commit fb73f8b)
+   * - C4
+     - The ECO's legalization and partial routing can leave shorts or
+       antenna faults, and its loop may stop unsettled.
+     - medium
+     - Fillers removed and placed again, antennas checked each round.
+     - sign-off routing, antenna and DRC (*open* on the trunk build)
+   * - C5
+     - Hold on scan paths across trunks in shift mode.
+     - medium
+     - Repair runs with scan_en free in the flow constraints.
+     - sign-off hold in shift at the fast corner (passed)
+   * - C6
+     - No pclk tree or scan clocking stated.
+     - medium
+     - pclk is built by the tree builder; chains hold one domain each.
+     - sign-off clocks; scan shift simulation
+   * - C7
+     - Shift clock source not stated.
+     - medium
+     - Shift is clocked through ``clk`` (plan, Clocks, resets and modes).
+     - clock check in shift mode (2.562 ns)
+   * - C8
+     - The gates' clock pins at the root do not meet the skew limit.
+     - low
+     - They are inner nodes; skew counts register and SRAM clock pins.
+     - none
+   * - C9
+     - No fast-corner or scan-mode figures.
+     - low
+     - Figures added for every mode at both corners.
+     - ``make clock-check``
+   * - C10
+     - The insertion figure did not match the spread's latest register.
+     - low
+     - Figures now taken from one build.
+     - clock trunk run record
+   * - C11
+     - The three trunks share node positions.
+     - low
+     - Legalization separates them; the leaves are evened afterwards.
+     - none

@@ -117,30 +117,70 @@ chains are stitched by location after global placement: seven chains on
 Clock tree
 ----------
 
-``clk`` enters at the middle of the north edge and runs as a buffered trunk
-along the channel. The tree's insertion delay must stay under 3.0 ns and its
-skew under 0.6 ns over every sink, SRAM clock pins included. The read of a
-2048x64 macro (9.04 ns at the slow corner, 9.50 ns with 5% OCV) leaves
+``clk`` enters at the middle of the north edge. Its insertion delay must
+stay under 3.0 ns and its skew under 0.6 ns over every sink, SRAM clock pins
+included, at both corners and in every mode. The read of a 2048x64 macro
+(9.04 ns at the slow corner, 9.50 ns with 5% OCV) leaves
 ``10.85 - 0.33 - 9.50 - 0.32 = 0.70 ns`` for skew and wire to the capture
-flop, so each SRAM clock pin is to be clocked 0.2 to 0.4 ns ahead of its own
-registers.
+flop, so each SRAM clock pin is clocked 0.2 to 0.4 ns ahead of its own
+registers. These are the registers that drive its address, data and control
+inputs (BIST inputs aside) and those that capture its read data.
 
-The tree builder would put the SRAM clock pins on a short tree of their own,
-up to 2.65 ns ahead of the flops. The clock stage therefore takes them off the
-clock net, builds the tree on the registers alone (root ``sg13g2_buf_16``,
-buffers ``sg13g2_buf_4`` to ``sg13g2_buf_16``, clusters of eight to keep
-Liberty's fanout limit), and then hangs each SRAM clock pin on a tree net
-through a buffer of its own. The net and the buffer size are chosen by trial,
-so that the midpoint of the arrivals at the SRAM's own registers falls 0.3 ns
-after its pin. A tree net that already drives eight pins is not used. The own
-registers are those that drive the SRAM's address, data and control inputs
-(BIST inputs aside) and those that capture its read data. The ports are then
-timed against the built tree, and setup and hold are repaired with a hold
-margin of 0.1 ns.
+The tree has three parts, each built by a script that finds its objects by
+query (``flow/clock_trunk.tcl``, ``flow/cts_post.tcl``,
+``flow/clock_eco.tcl``).
 
-The tree's registers spread by about 0.2 ns at each SRAM, so the lead of 0.2
-to 0.4 ns is not held at every register (``make sram-lead``). Timing closes
-in every mode at both corners without it.
+Trunk
+   A ``sg13g2_buf_16`` at the pin drives one unbuffered run of 731 um down
+   the north gap to the root in the channel, on the line midway between the macro rows
+   (y = 740.88 um). From there a balanced binary tree of placed
+   ``sg13g2_buf_16`` runs east and west along that line to 16 leaf
+   positions at ``x = W (2i + 1) / 32`` of the core. Each node drives two
+   children a quarter of its span to either side, with a repeater at most
+   every 640 um, so every leaf lies behind the same buffers and the same
+   wire length. Subtrees without loads are left out.
+Gated trunks
+   The two clock gates (the engine's and the lane's) move to the root, and
+   each heads a trunk of the same shape behind a ``sg13g2_buf_16``. The
+   free trunk starts behind a ``sg13g2_buf_2`` in place of the gate.
+Leaves
+   Every register joins the leaf of its trunk nearest in x, in groups of at
+   most 160 halved along the longer side, each driven by a leaf buffer of
+   its own. The tree builder works only below the leaf buffers (clusters of
+   eight, for Liberty's fanout limit). Each SRAM clock pin has a leaf of its
+   own on the free trunk and a second buffer at the pin.
+
+The leaves are then evened. The tree builder's subtrees differ with their
+register count and spread (0.27 to 0.65 ns), so after the tree is built a
+leaf that is early on the latest one gets delay cells after its buffer, and
+every leaf buffer is sized for the rest. Both cells of each SRAM's leaf are
+sized so that the midpoint of its own registers falls 0.3 ns after its pin.
+The ports are then timed against the built tree, and setup and hold are
+repaired with a hold margin of 0.1 ns.
+
+Placement estimates of the clock wires differ from the extracted layout by
+up to 0.1 ns a leaf, which is half the lead window. A clock ECO on the routed
+database therefore extracts the layout, sizes the register leaves again for
+the time that every leaf comes nearest to, sizes each SRAM's two cells
+again, legalizes the resized cells with every other cell locked and routes
+their nets again. It repeats this up to three times, until no cell changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (slow corner)
+     - Value
+   * - Register spread after the clock ECO (flow extraction)
+     - 0.186 ns (2.378 to 2.564 ns)
+   * - SRAM own registers behind the clock pin (flow extraction)
+     - 0.244 to 0.379 ns, every SRAM
+   * - Worst setup and hold, every mode and corner (sign-off extraction)
+     - +0.316 ns, +0.014 ns
+
+The figures come from the build recorded in the clock trunk run record. The
+skew and insertion delay over every sink on sign-off's extraction have not
+been measured on that build. The clock gates' own clock pins are inner nodes
+of the tree at the root and are not counted as sinks.
 
 Routing
 -------
