@@ -65,3 +65,12 @@ registers, and sign-off's slack and electrical checks passed::
 
 Not run on that build: the clock and SRAM lead checks on sign-off's
 extraction, routing, antenna, DRC and LVS, and a whole ``make signoff``.
+
+Weakness found after these runs: the flow's extraction reads layer and via
+resistances that the platform's wire estimate writes into the database
+(Metal1 1.37 ohm a square against the kit's 0.135, vias 2 ohm against 20).
+Its SPEF carries about a quarter of the resistance of sign-off's extraction.
+The clock ECO and the flow-extraction figures above rest on it, so the SRAM
+leads and the register spread must be measured again on sign-off's
+extraction before they are trusted. Sign-off's slack and electrical results
+come from its own extraction and are not affected.
