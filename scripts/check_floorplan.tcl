@@ -6,7 +6,7 @@ if {[info exists ::env(CHECK_DEF)]} {
 }
 set outline build/flow/outline.mk
 set config flow/config.mk
-set signoff signoff/aec.toml
+set signoff signoff/aec.limits.toml
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -334,7 +334,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 verdict [expr {$longest <= 1.1 * $shortest}] "clk chains of $shortest to $longest flops"
 verdict [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_flops scan flops on a chain"
 
-# supply taps against the grid and the sign-off configuration
+# supply taps against the grid and the locked limits
 set file [open $signoff]
 set text [read $file]
 close $file
