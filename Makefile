@@ -119,7 +119,7 @@ route: $(ROUTED)
 # with the resized cells routed again
 CLOCK_ECO = $(BUILD)/5_eco.odb
 $(BUILD)/sums/eco.sum: FORCE $(ROUTED)
-	$(call input_sum,$(ROUTED) flow/clock_eco.tcl flow/sram_registers.tcl flow/fastroute.tcl constraints/*.sdc,)
+	$(call input_sum,$(ROUTED) flow/clock_eco.tcl flow/kit_resistances.tcl flow/sram_registers.tcl flow/fastroute.tcl constraints/*.sdc,)
 
 $(CLOCK_ECO): $(BUILD)/sums/eco.sum
 	@mkdir -p $(BUILD)/eco

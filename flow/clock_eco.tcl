@@ -10,6 +10,8 @@ read_db $::env(ECO_DB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 source $platform/setRC.tcl
+source $::env(AEC_FLOW)/kit_resistances.tcl
+kit_resistances $platform/lef/sg13g2_tech.lef
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
