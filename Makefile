@@ -145,27 +145,6 @@ $(FINAL): $(BUILD)/sums/final.sum
 
 final: $(FINAL)
 
-# The chip's views of the block: the abstract LEF and a timing model a corner, each corner
-# in a session of its own, since with several loaded the fast model takes the slow corner's
-# clock-to-output. The constraints lose their driving cells first, or the clock port's
-# driver would count into every arc.
-.PHONY: views
-VIEWS = $(BUILD)/views
-TYP_SRAM_LIBS = $(foreach size,2048x64 512x64 512x32 256x32,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
-views: $(FINAL)
-	@mkdir -p $(VIEWS)
-	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_views.odb
-	cp $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/6_views.spef
-	grep -v '^set_driving_cell' $(ORFS_RESULTS)/6_final.sdc > $(ORFS_RESULTS)/6_views.sdc
-	for corner in fast typ slow; do \
-	  $(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner ADDITIONAL_TYP_LIBS="$(TYP_SRAM_LIBS)" \
-	    > $(VIEWS)/$$corner.log 2>&1 || { tail -20 $(VIEWS)/$$corner.log; exit 1; }; \
-	  cp $(ORFS_RESULTS)/aec_$$corner.lib $(VIEWS)/aec_$$corner.lib; \
-	done
-	cp $(ORFS_RESULTS)/aec.lef $(VIEWS)/aec.lef
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(ORFS_RESULTS)/6_final.spef $(VIEWS)/
-	@ls $(VIEWS)
-
 # The check reads the committed constraints afresh on the stage's database.
 define stage_check
 	CHECK_STAGE=$(1) CHECK_DB=$(2) CHECK_SDC=$(FLOW_SDC) CHECK_REPORT=$(BUILD)/$(1).setup.rpt \
@@ -294,6 +273,95 @@ power-compare:
 	python3 scripts/power_compare.py --netlist $(POWER_NETLIST) --sim "$(call SIM_RUN,power_window_tb,$(POWER_DIR)/netlist.f)" \
 	  --pnr "$(PNR_RUN)" --power-script $(POWER_SCRIPT) --db $(POWER_DB) --sdc $(FLOW_SDC) --libs "$(SLOW_LIBS)" --spef "$(POWER_SPEF)" \
 	  --out $(POWER_DIR) $(POWER_ARGS) | tee $(POWER_DIR)/summary.log
+
+# The chip's views of the block, all from the final database. Every session of the router
+# reads one corner, since with several loaded the fast model takes the slow corner's
+# clock-to-output, and the timing models are written without the neighbours' driving cells.
+.PHONY: views
+VIEWS = $(BUILD)/views
+VIEWS_WORK = $(VIEWS)/work
+VIEWS_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -modified)
+VIEWS_DATABASE_COMMIT ?= $(VIEWS_COMMIT)
+VIEWS_MODES = func shift capture
+VIEWS_CORNERS = slow typ fast
+VIEWS_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+VIEWS_SRAM_LIB = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+VIEWS_SRAMS = $(foreach size,2048x64 512x64 512x32 256x32,$(VIEWS_SRAM_LIB)/RM_IHPSG13_1P_$(size)_c2_bm_bist)
+VIEWS_LIBS_slow = $(SLOW_LIBS)
+VIEWS_LIBS_typ = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(addsuffix _typ_1p20V_25C.lib,$(VIEWS_SRAMS))
+VIEWS_LIBS_fast = $(VIEWS_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(addsuffix _fast_1p32V_m55C.lib,$(VIEWS_SRAMS))
+
+# The kit has one set of extraction rules. The slow corner takes 12% more capacitance and the
+# fast one 12% less, as sign-off's own extraction does.
+VIEWS_RC_RULES = $(VIEWS_PLATFORM)/rcx_patterns.rules
+VIEWS_CAP_slow = 1.12
+VIEWS_CAP_typ = 1
+VIEWS_CAP_fast = 0.88
+
+# supply taps and the IR limit from the locked limits, the activity from make power-compare
+VIEWS_LIMITS = signoff/aec.limits.toml
+VIEWS_TAPS = $(shell python3 -c 'import tomllib; s = tomllib.load(open("$(VIEWS_LIMITS)", "rb"))["power"]["sources"]; print(*(f"{n} {l} {x} {y}" for n in s for l, x, y in s[n]))')
+VIEWS_IR_SCALE = 1.25
+VIEWS_SUPPLY = 1.20
+VIEWS_IR_LIMIT_MV = $(shell python3 -c 'import tomllib; print(round(tomllib.load(open("$(VIEWS_LIMITS)", "rb"))["limits"]["ir_drop_pct"] * $(VIEWS_IR_SCALE) * $(VIEWS_SUPPLY) * 10, 3))')
+VIEWS_ACTIVITY ?= $(POWER_DIR)
+VIEWS_SCOPE = power_window_tb/bench/dut
+VIEWS_ENV = VIEWS_DB=$(FINAL) VIEWS_TECH_LEF=$(word 1,$(KIT_LEFS)) VIEWS_TAPS="$(VIEWS_TAPS)" VIEWS_WORK=$(VIEWS_WORK)
+
+# the virus burst is simulated again only when the final database is newer than its log
+$(VIEWS_ACTIVITY)/virus.sim.log: $(FINAL)
+	$(MAKE) --no-print-directory power-compare POWER_DIR=$(VIEWS_ACTIVITY) POWER_NETLIST=$(BUILD)/6_final.v \
+	  POWER_DB=$(FINAL) POWER_ARGS=--simulate-only
+
+views: $(FINAL) $(VIEWS_ACTIVITY)/virus.sim.log
+	rm -rf $(VIEWS_WORK) $(VIEWS)/spef $(VIEWS)/sdc $(VIEWS)/reports $(VIEWS)/aec* $(VIEWS)/MANIFEST
+	mkdir -p $(VIEWS)/spef $(VIEWS)/sdc $(VIEWS)/reports $(VIEWS_WORK)/ir
+	cp $(BUILD)/6_final.gds $(VIEWS)/aec.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/aec.v
+
+	# layout: pin order and abstract
+	$(VIEWS_ENV) VIEWS_OUT=$(VIEWS)/aec_pins.csv $(PNR_RUN) scripts/views/pins.tcl > $(VIEWS_WORK)/pins.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/pins.log; exit 1; }
+	$(VIEWS_ENV) VIEWS_OUT=$(VIEWS)/aec.lef $(PNR_RUN) scripts/views/abstract.tcl > $(VIEWS_WORK)/abstract.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/abstract.log; exit 1; }
+
+	# parasitics, one extraction scaled to each corner
+	$(VIEWS_ENV) VIEWS_RC_RULES=$(VIEWS_RC_RULES) VIEWS_SPEF=$(VIEWS_WORK)/nominal.spef \
+	  $(PNR_RUN) scripts/views/extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
+	$(foreach corner,$(VIEWS_CORNERS),sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(VIEWS_CAP_$(corner)) PF/' \
+	  $(VIEWS_WORK)/nominal.spef > $(VIEWS)/spef/aec_$(corner).spef && grep -q '^\*C_UNIT $(VIEWS_CAP_$(corner)) PF$$' $(VIEWS)/spef/aec_$(corner).spef;)
+	rm $(VIEWS_WORK)/nominal.spef
+
+	# constraints and timing of every mode and corner, a timing model a corner
+	@for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typ) libs="$(VIEWS_LIBS_typ)";; fast) libs="$(VIEWS_LIBS_fast)";; esac; \
+	  for mode in $(VIEWS_MODES); do \
+	    sdc=$(VIEWS)/sdc/aec_$${mode}_$$corner.sdc; log=$(VIEWS_WORK)/$${mode}_$$corner; \
+	    echo "views: $$mode at $$corner"; \
+	    $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_SPEF=$(VIEWS)/spef/aec_$$corner.spef \
+	      VIEWS_OUT=$$sdc VIEWS_BUDGETS=$$log.budgets $(PNR_RUN) scripts/views/sdc.tcl > $$log.sdc.log 2>&1 \
+	      || { tail -20 $$log.sdc.log; exit 1; }; \
+	    $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_SPEF=$(VIEWS)/spef/aec_$$corner.spef \
+	      VIEWS_SDC=$$sdc VIEWS_BUDGETS=$$log.budgets $(PNR_RUN) scripts/views/report.tcl > $$log.report.log 2>&1 \
+	      || { tail -20 $$log.report.log; exit 1; }; \
+	    sed -n '/^aec timing/,$$p' $$log.report.log > $(VIEWS)/reports/timing_$${mode}_$$corner.rpt; \
+	  done; \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_SPEF=$(VIEWS)/spef/aec_$$corner.spef \
+	    VIEWS_SDC=$(VIEWS)/sdc/aec_func_$$corner.sdc VIEWS_OUT=$(VIEWS)/aec_$$corner.lib \
+	    $(PNR_RUN) scripts/views/model.tcl > $(VIEWS_WORK)/model_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/model_$$corner.log; exit 1; }; \
+	done
+
+	# static IR drop of each rail at the virus burst, typical corner
+	$(VIEWS_ENV) VIEWS_LIBS="$(VIEWS_LIBS_typ)" VIEWS_SPEF=$(VIEWS)/spef/aec_typ.spef VIEWS_SDC=$(VIEWS)/sdc/aec_func_typ.sdc \
+	  VIEWS_ACTIVITY_LOG=$(VIEWS_ACTIVITY)/virus.sim.log VIEWS_VCD=$(VIEWS_ACTIVITY)/virus.vcd VIEWS_SCOPE=$(VIEWS_SCOPE) \
+	  VIEWS_SUPPLY=$(VIEWS_SUPPLY) VIEWS_IR_SCALE=$(VIEWS_IR_SCALE) VIEWS_OUT=$(VIEWS_WORK)/ir \
+	  $(PNR_RUN) scripts/views/ir.tcl > $(VIEWS_WORK)/ir.log 2>&1 || { tail -20 $(VIEWS_WORK)/ir.log; exit 1; }
+	python3 scripts/views/ir_map.py --log $(VIEWS_WORK)/ir.log --dir $(VIEWS_WORK)/ir --supply $(VIEWS_SUPPLY) \
+	  --limit-mv $(VIEWS_IR_LIMIT_MV) --scale $(VIEWS_IR_SCALE) --report $(VIEWS)/reports/ir.rpt --picture $(VIEWS)/reports/ir.png
+
+	python3 scripts/views/manifest.py --folder $(VIEWS) --skip work --database $(FINAL) \
+	  --database-commit $(VIEWS_DATABASE_COMMIT) --commit $(VIEWS_COMMIT) --copied aec.gds aec.v
+	@grep -h 'worst setup slack\|worst hold slack' $(VIEWS)/reports/timing_func_*.rpt
 
 clean:
 	rm -rf $(BUILD) build/signoff-early

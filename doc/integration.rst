@@ -1,87 +1,358 @@
 aec: integration notes
 ======================
 
-The aec block sits in the audio subsystem between the beamformer to the
-north and the transmit mixer to the south. It is delivered as a hardened
-macro with its GDS, LEF abstract, Liberty views at the slow, typical and fast
-corners, gate-level netlist, SPEF and the SDC of each mode. The ports are
-listed in the interface document, and their placement is given by the LEF.
+The aec block is a hardened macro of the audio subsystem. It is a 5:1 strip
+of 7,326.72 x 1,481.76 um with its long axis east-west, placed between the
+beamformer to the north and the transmit mixer to the south. Its ports, streams
+and registers are specified in the interface document.
 
-Connections
------------
+Figures that depend on the layout come from the views of one database, named
+in the table of sources at the end. They are rebuilt with the views, and the
+clock figures will change with every rework of the clock tree.
+
+Views
+-----
+
+``make views`` builds every view from the final database of ``build/flow``
+into ``build/flow/views`` (another build folder is given as ``BUILD=...``).
+Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``aec.gds``, ``aec.v``
+     - merged GDS and final netlist, copied from the flow
+   * - ``aec.lef``
+     - abstract: signal pins, the eight supply taps, obstructions
+   * - ``aec_slow.lib``, ``aec_typ.lib``, ``aec_fast.lib``
+     - timing models at 1.08 V 125 C, 1.20 V 25 C and 1.32 V -40 C
+   * - ``spef/aec_CORNER.spef``
+     - parasitics of the routed block at each corner
+   * - ``sdc/aec_MODE_CORNER.sdc``
+     - constraints of the modes func, shift and capture at each corner
+   * - ``reports/timing_MODE_CORNER.rpt``
+     - summary, worst paths, port budgets, clock insertion delay and skew
+   * - ``reports/ir.rpt``, ``reports/ir.png``
+     - power at the virus burst and static drop of each rail
+   * - ``aec_pins.csv``
+     - every pin with direction, edge, layer and position, in order along
+       each edge
+   * - ``MANIFEST``
+     - every file with its size, checksum and the commits it was built from
+
+The SPEF is extracted by the router's extractor with the platform's rules
+(``$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules``, the same file as the
+kit's OpenRCX rules that sign-off reads), after the kit's layer and via
+resistances are restored from the technology LEF. The flow's wire estimates
+leave other resistances in the database, and an extraction from it as it
+stands carries about a quarter of the real resistance. The kit gives one set
+of rules, so the slow corner (max RC) has 12% more capacitance and the fast
+corner (min RC) 12% less, through ``*C_UNIT`` in the SPEF header, as in
+sign-off's own extraction. Sign-off's SPEF in ``build/signoff/aec/parasitics``
+is not used, because every sign-off run empties that folder and it may hold
+another database's. Against it, the views' SPEF has 1.4% more capacitance and
+0.4% less resistance, which makes the worst setup slack at the slow corner
+0.12 ns smaller and the worst hold slack at the fast corner 4 ps larger. The
+sign-off figures rule.
+
+The constraints of the views stand alone. The committed SDC takes port delays
+against the mean clock arrival at the block's registers through the sign-off
+command's helper. The views' SDC gives each delay as a number against the
+clock port instead: the budget plus the clock arrival at the reference
+register for inputs, minus it for outputs, taken late or early as the check
+uses it. It is therefore written for each corner. Timed with it, inputs
+give the same slacks as with the committed SDC, and outputs 38 to 73 ps less,
+since a number carries no credit for the clock path shared with the
+reference register. ``scan_out`` in shift reads up to 0.98 ns more with the
+written SDC, for a reason not yet found (``runs/2026-12-24-views.rst``).
+
+Outline and pins
+----------------
+
+The outline is fixed at RTL freeze (specification, RTL freeze). ``clk`` and
+``rst_n`` sit in the middle of the beam pins. Pins are 0.2 um wide on the
+track grid, alternating between Metal2 and Metal4 on the long edges. The east
+edge holds no pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Order along the edge
+     - Position (um)
+     - Layers
+   * - North (100 pins), west to east
+     - ``beam_valid``, ``beam_ready``, ``beam_data[0..95]`` with ``clk`` and
+       ``rst_n`` after ``beam_data[46]``
+     - x = 3,618.72 to 3,708.00
+     - Metal2, Metal4
+   * - South (124 pins), west to east
+     - ``ref_valid``, ``ref_ready``, ``ref_data[0..23]``, ``out_valid``,
+       ``out_ready``, ``out_data[0..95]``
+     - x = 3,197.28 to 3,286.56
+     - Metal2, Metal4
+   * - West (102 pins), south to north
+     - ``pclk``, ``presetn``, ``apb_sel``, ``apb_enable``, ``apb_write``,
+       ``apb_addr``, ``apb_wdata``, ``apb_rdata``, ``apb_ready``,
+       ``apb_slverr``, ``irq``, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out`` (buses from bit 0)
+     - y = 613.62 to 868.14
+     - Metal3
+
+``aec_pins.csv`` gives the exact position and size of every pin and is
+written from the final database by ``scripts/views/pins.tcl``.
+
+Supply
+------
+
+The block's grid uses Metal1 rails, Metal5 straps and TopMetal1 straps.
+Supply enters only at four taps per rail, evenly spaced along the long axis at
+``x = W (2i + 1) / 8`` on the centre line (``signoff/aec.limits.toml``,
+``power.sources``). Each tap lies on the east edge of a 10 um TopMetal1 strap
+of its net, and the abstract's supply pin is the 10 x 10 um square of that
+strap centred on the tap's height. The chip's TopMetal2 lands on these
+squares and nowhere else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Tap (um)
+     - Pin square on TopMetal1, centre (um)
+   * - VDD
+     - x = 915.84, 2,747.52, 4,579.20, 6,410.88 at y = 740.88
+     - x = 910.84, 2,742.52, 4,574.20, 6,405.88 at y = 740.88
+   * - VSS
+     - x = 930.84, 2,762.52, 4,594.20, 6,425.88 at y = 740.88
+     - x = 925.84, 2,757.52, 4,589.20, 6,420.88 at y = 740.88
+
+The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline.
+TopMetal2 is left to the chip. The chip may route TopMetal2 over the block
+and must not place vias onto TopMetal1 other than at the pin squares.
+Density rules belong to the chip and are checked after its fill, with the
+block in place. The block's sign-off does not check them.
+
+The static drop inside the block is held to 24 mV per rail at 1.25 times the
+virus power (2% of 1.2 V). The chip's own drop to the taps adds to it, so
+the chip's share of the supply's tolerance must leave room for both.
+
+Clocks
+------
+
+``clk`` (92.16 MHz, 1,920 times the 48 kHz frame clock) and ``pclk``
+(50 MHz) are asynchronous. In shift and capture both run at 25 MHz. The
+chip balances its own tree against the block's insertion delay, given below
+from the clock port to the registers and the SRAM clock pins, without
+derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Registers, earliest to latest (mean)
+     - SRAM clock pins
+     - Skew over every sink
+   * - ``clk``, slow
+     - 1.774 to 2.298 ns (2.158)
+     - 1.774 to 1.992 ns
+     - 0.524 ns
+   * - ``clk``, typical
+     - 1.123 to 1.482 ns (1.384)
+     - 1.123 to 1.267 ns
+     - 0.359 ns
+   * - ``clk``, fast
+     - 0.756 to 1.012 ns (0.941)
+     - 0.756 to 0.861 ns
+     - 0.257 ns
+   * - ``pclk``, slow
+     - 1.023 to 1.050 ns (1.031)
+     -
+     - 0.027 ns
+   * - ``pclk``, typical
+     - 0.657 to 0.671 ns (0.666)
+     -
+     - 0.014 ns
+   * - ``pclk``, fast
+     - 0.448 to 0.463 ns (0.459)
+     -
+     - 0.015 ns
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, with an
+``sg13g2_buf_2`` driving and 10 fF loading each port. In shift and capture
+every port is held to 16 ns at the test clock. In func the scan ports take
+4.34 ns, the share of the core period that 16 ns takes of the test clock.
+The slack columns give the worst port of each interface in func on the
+routed block, setup at the slow corner and hold at the fast corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Edge
-     - Budget (func)
-     - Neighbour
-   * - Beams
-     - north, over the gap between ``u_samp`` and ``u_ring``
-     - 4.9 ns in and out
-     - beamformer
-   * - Reference, output
-     - south, over the gap between ``u_refm`` and ``u_work0``
-     - 4.3 ns (reference) and 4.9 ns (output), in and out
-     - transmit mixer and far-end path
-   * - ``clk``, ``rst_n``
-     - north, middle
-     -
-     - audio clock and reset
+     - Budget, in and out (func)
+     - Setup slack (slow)
+     - Hold slack (fast)
+   * - Beams (``beam_*``)
+     - north
+     - 4.9 ns on ``clk``
+     - +1.749 ns
+     - +0.110 ns
+   * - Reference (``ref_*``)
+     - south
+     - 4.3 ns on ``clk``
+     - +3.813 ns
+     - +0.136 ns
+   * - Output (``out_*``)
+     - south
+     - 4.9 ns on ``clk``
+     - +1.711 ns
+     - +0.055 ns
    * - APB, ``irq``
-     - west end
-     - 10 ns in and out on ``pclk``
-     - subsystem controller
-   * - Test
-     - west end
-     - 16 ns in shift and capture
-     - chip test controller
+     - west
+     - 10 ns on ``pclk``
+     - +4.569 ns
+     - +0.133 ns
+   * - Scan ports
+     - west
+     - 4.34 ns (func), 16 ns (test)
+     - +2.380 ns
+     - +0.080 ns
 
-Budgets count from the mean clock arrival at the block's registers, with an
-``sg13g2_buf_2`` driving and 10 fF loading each port. In shift and capture
-every port is held to 16 ns at the 25 MHz test clock.
-
-Supply
+Resets
 ------
 
-Supply enters only at four taps per rail from the chip's TopMetal2, at
-``x = W (2i + 1) / 8`` (``i = 0 .. 3``) on the centre line of the block. The
-block uses Metal1 to Metal5 for signals and Metal1, Metal5 and TopMetal1 for
-its grid; TopMetal2 belongs to the chip. The static drop inside the block is
-held to 24 mV at 1.25 times the virus power, so the chip's own drop to the
-taps comes on top of it.
+``rst_n`` resets the core and ``presetn`` the APB domain. Each asserts
+asynchronously, is released through a two-stage synchronizer of its own
+domain, and must be held for at least four cycles of the slower clock: 80 ns
+in func, 160 ns in shift and capture. The two resets may come in any order
+and may overlap. Both are bounded to one core period inside the block and
+carry no hold check.
 
-Clocks and resets
------------------
-
-``clk`` (92.16 MHz, 1,920 times the 48 kHz frame clock) and ``pclk``
-(50 MHz) are asynchronous. The block's clock insertion delay is at most
-3.0 ns and its skew at most 0.6 ns, to match the neighbours.
-
-Each reset must be held for at least four cycles of the slower clock. After
-``rst_n`` the block clears its memories for 10,752 cycles; the streams
-accept transfers after the first 512 of them.
-
-Stream alignment
-----------------
-
-The block pairs beam frames and reference samples by their count since the
-last reset or clear. After ``rst_n``, or a clear through the CLEAR register,
-both sources must restart from the same sample time, so that beam frame 0
-and reference sample 0 are taken at the same instant. Software learns that
-the block is ready from ``STATUS.READY`` and ``IRQ_STATUS.READY``. A source
-that runs on across a core reset shifts the streams against each other, and
-the echo may then lie ahead of its reference, where it cannot be cancelled.
+After ``rst_n`` the block clears its memories for 10,752 cycles. The streams
+accept transfers from cycle 512 on, and READY rises when the clear ends. The
+stream positions restart at zero after ``rst_n`` and after a clear through
+the CLEAR register, so both sources must restart from the same sample time:
+beam frame 0 and reference sample 0 must be taken at the same instant of the
+near-end and far-end signals. A source that runs on across a reset of the
+core alone shifts the streams against each other, and the echo may then lie
+ahead of its reference, where it cannot be cancelled. Software learns that
+the block is ready from ``STATUS.READY`` and ``IRQ_STATUS.READY`` and then
+restarts both sources. A reset of the APB domain alone returns the registers
+to their defaults and leaves the streams running.
 
 At the 16 kHz rate the reference may lead the beams by up to 120 samples,
 and the beams may lead the reference by up to 120 frames, without either
 stream stalling beyond its hop buffer. A larger lead stalls the leading
-stream; no sample is lost or reordered.
+stream, and no sample is lost or reordered.
 
 Test
 ----
 
-``test_mode`` and ``scan_en`` are 0 in functional use. In test mode the SRAMs
-are disabled, the reset synchronizers are bypassed and the clock gates are
-enabled by ``scan_en``. ``scan_out`` is 0 while ``test_mode`` is 0.
+``test_mode`` and ``scan_en`` are 0 in functional use, and ``scan_out`` is 0
+while ``test_mode`` is 0. In test mode the SRAMs are disabled, the reset
+synchronizers are bypassed and the clock gates are enabled by ``scan_en``.
+Shift runs with ``test_mode`` and ``scan_en`` at 1, and capture with
+``test_mode`` at 1 and ``scan_en`` at 0, both at 25 MHz on ``clk`` and
+``pclk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``scan_in[i]``, ``scan_out[i]``
+     - ``clk``
+     - 938 each
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 939
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``pclk``
+     - 213
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload, corner
+     - Power
+     - Source
+   * - Conference burst, slow, extracted
+     - 31.73 mW
+     - ``make power-compare``
+   * - Virus burst, slow, extracted
+     - 36.67 mW
+     - ``make power-compare``
+   * - Memory clear, slow, extracted
+     - 11.22 mW
+     - ``make power-compare``
+   * - Virus burst, typical, extracted
+     - 44.51 mW
+     - ``make views`` (``reports/ir.rpt``)
+   * - Virus burst, typical, sign-off's own simulation
+     - 51.15 mW
+     - the first full sign-off run
+
+The static drop at the virus power at the typical corner, fed at the four
+taps alone, is 6.44 mV on VDD and 6.37 mV on VSS. At 1.25 times that power it
+is 8.06 mV on VDD and 7.97 mV on VSS, that is 34% and 33% of the block's
+24 mV. The largest drop lies in the channel between the second and third
+taps, near x = 3,860 um, where the logic is densest. These figures rest on
+one simulated burst and its net activity.
+
+Timing models
+-------------
+
+Each model holds one cell, ``aec``, with setup and hold of every input
+against ``clk`` or ``pclk``, clock-to-output of every output, the pin loads
+and the limits. It is written in func mode, without the driving cells of the
+constraints, from the extracted layout at its corner. Measured against the
+same arcs timed on the layout, at zero slew on the ports:
+
+* setup and hold agree once the clock uncertainty is taken off (0.33 ns and
+  0.6 ns setup, 0.05 ns hold), since the model leaves uncertainty to the chip;
+* registered outputs (``beam_ready``, ``out_data``, ``out_valid``) come out
+  0.07 to 0.41 ns early on the late side and up to 0.14 ns late on the early
+  side. For ``beam_ready`` and ``out_data`` that is the 5% derate of the
+  clock and data paths, which the model leaves out; ``out_valid`` misses
+  more (0.41 ns at the slow corner);
+* ``apb_rdata`` is decoded from the registered address and ends in a long
+  wire from its port buffer; its late clock-to-output in the model is 1.08 ns
+  short of the layout's at the slow corner (0.43 ns at fast).
+
+The chip must therefore add its own uncertainty and OCV on the block's arcs,
+and take ``apb_rdata`` from flat timing with the netlist and SPEF. The models
+leave out the test modes, paths inside the block, the internal crossings and
+resets (bounded inside the block), and power. Exceptions with ``-through``
+or ``-to`` are not carried into a model.
+
+Sources of the figures
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figures
+     - Run
+   * - Outline, taps, budgets, resets, test modes
+     - the specification and the locked limits
+   * - Pins, supply pin squares, clocks, port slacks, models, IR drop
+     - ``make views`` on ``build/flow``, database built at commit 2e4b39b
+       (the layout of the first full sign-off run), views of commit e0a4c04
+       with the views scripts added (``runs/2026-12-24-views.rst``)
+   * - Chains
+     - ``make check-floorplan`` on the placed database of the same build
+   * - Conference, virus and clear power
+     - ``make power-compare`` on the final netlist of the same build
