@@ -182,7 +182,7 @@ equivalence: $(PLACED)
 	@tail -5 $(EQUIV_DIR)/equivalence.log
 
 # What every landing runs, in one make so that every step sees the same sources.
-ci: signoff-checks place equivalence early check-floorplan xcheck scan-shift
+ci: signoff-checks place equivalence early check-floorplan xcheck scan-shift sram-activity
 
 # design, bench and mutants checks of the sign-off command
 SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
@@ -216,6 +216,24 @@ scan-shift: $(PLACED) check-floorplan
 	  $(call SIM_RUN,scan_shift_tb,$(CHECKS)/scan/netlist.f) $$lengths > $(CHECKS)/scan/netlist.log 2>&1 || { tail -20 $(CHECKS)/scan/netlist.log; exit 1; }
 	@grep 'scan shift' $(CHECKS)/scan/netlist.log
 
+# SRAM activity of the lead run, counted by a monitor bound to the kit's SRAM cells, on the RTL and
+# the placed netlist. The sign-off bench has no monitor, since it must not reach inside the design.
+.PHONY: sram-activity
+SRAM_ACTIVITY = $(CHECKS)/sram-activity
+SRAM_ACTIVITY_RTL ?= $(RTL_FILES)
+SRAM_ACTIVITY_NETLIST ?= $(BUILD)/3_place.v
+SRAM_ACTIVITY_RUN = +test=lead +sram_monitor
+sram-activity: $(PLACED)
+	@mkdir -p $(SRAM_ACTIVITY)
+	printf '%s\n' $(SRAM_ACTIVITY_RTL) $(SIM_MODELS) $(BENCH_FILES) tb/aec_sram_monitor.sv > $(SRAM_ACTIVITY)/rtl.f
+	printf '%s\n' $(SRAM_ACTIVITY_NETLIST) $(SIM_MODELS) $(BENCH_FILES) tb/aec_sram_monitor.sv > $(SRAM_ACTIVITY)/netlist.f
+	@for view in rtl netlist; do \
+	  log=$(SRAM_ACTIVITY)/$$view.log; \
+	  $(call SIM_RUN,aec_tb,$(SRAM_ACTIVITY)/$$view.f) $(SRAM_ACTIVITY_RUN) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -H 'SRAM monitors\|u_spec expected\|without a read' $$log || true; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|^BENCH ERROR' $$log || { tail -5 $$log; echo "sram-activity: $$view FAIL"; exit 1; }; \
+	done
+
 # insertion delay and skew of both clocks, every mode at both corners
 CLOCK_DB ?= $(BUILD)/4_cts.odb
 clock-check:
@@ -235,7 +253,7 @@ clock-check:
 FINAL_NETLIST = $(BUILD)/6_final.v
 SIGNOFF_ARGS ?=
 SIGNOFF_SPEF = build/signoff/aec/parasitics
-OWN_CHECKS = check-floorplan xcheck scan-shift clock-check sram-lead power-compare
+OWN_CHECKS = check-floorplan xcheck scan-shift sram-activity clock-check sram-lead power-compare
 signoff: $(FINAL)
 	@status=0; \
 	$(MAKE) --no-print-directory power-compare POWER_ARGS=--simulate-only > build/power-simulate.log 2>&1 & power=$$!; \
@@ -244,7 +262,7 @@ signoff: $(FINAL)
 	wait $$power || { tail -5 build/power-simulate.log; echo "own check power-compare: simulation FAIL"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
 	  echo "own check $$check"; \
-	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) \
+	  $(MAKE) --no-print-directory $$check XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) SRAM_ACTIVITY_NETLIST=$(FINAL_NETLIST) \
 	    CLOCK_DB=$(FINAL) LEAD_DB=$(FINAL) CLOCK_SPEF_DIR=$(SIGNOFF_SPEF) LEAD_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 	    POWER_ARGS=--reuse || { echo "own check $$check FAIL"; status=1; }; \
 	done; \

@@ -263,7 +263,51 @@ Status registers (STATUS.FREEZE, STATUS.HOP, HOPS) are copied from the core
 at the end of each burst, and IRQ_STATUS.BURST is set within eight ``pclk``
 cycles of that end; a reset of either domain never sets it. STATUS.READY
 follows the core through a synchronizer, and IRQ_STATUS.READY is set when it
-rises.
+rises. After ``rst_n`` is released, READY rises and IRQ_STATUS.READY is set
+10,752 to 10,764 ``clk`` cycles later.
+
+Snapshot hold
+~~~~~~~~~~~~~
+
+Ahead of each burst the core takes a snapshot of the register set, and the
+register file holds the set while it does. A write during the hold waits
+with ``apb_ready`` low. The hold ends at the ``pclk`` edge at which
+``apb_ready`` rises for such a write, and the write completes one ``pclk``
+cycle later.
+
+The snapshot is used only if ``presetn`` stays high until the fifth rising
+edge of ``clk`` after the ``pclk`` edge that ends the hold. The edges are
+counted from 1, the first rising edge of ``clk`` after that ``pclk`` edge.
+Otherwise the snapshot is taken again once ``presetn`` is released, and the
+burst uses the registers as they are then, which are the reset values unless
+they have been written since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``presetn`` asserted
+     - The burst uses
+   * - before the hold or inside it
+     - the repeated snapshot
+   * - after the hold ends, before ``clk`` edge 5
+     - the repeated snapshot
+   * - after ``clk`` edge 5
+     - the snapshot taken in the hold
+
+The boundary is exact in simulation. In silicon the synchronizers may see a
+``presetn`` that falls within a setup or hold time of ``clk`` edge 5, or a
+hold end within one of ``clk`` edge 1, one cycle later, so either outcome can
+occur there.
+
+Memory activity
+---------------
+
+The memories are the kit's single-port SRAMs, one instance each under the
+names that the specification gives them (Control, Memory priorities). An SRAM is enabled (``A_MEN`` high) only in a cycle
+in which it is read or written. The spectra memory ``u_spec`` is written by
+the memory clear, and in each burst the echo power pass and the step and
+suppression pass of each channel read and write each of its 512 words once:
+exactly 1,024 reads and 1,024 writes a burst. It is idle between bursts.
 
 Requests that meet
 ------------------
@@ -282,15 +326,29 @@ Requests that meet
      - The request is taken when no burst runs. Buffered samples and frames
        not yet sent are dropped, the streams stop while the clear runs, and
        positions restart at zero.
-   * - ``rst_n`` during a snapshot
-     - The core half returns to idle, the register file sees the request
-       fall and ends its hold. After the memory clear the next burst takes a
-       new snapshot.
+   * - ``rst_n`` in any cycle of a snapshot, from the request until the
+       core accepts the snapshot
+     - The core half returns to idle, and the register file sees the
+       request fall and ends its hold. A write stalled by the hold completes
+       at the latest at the fourth rising ``pclk`` edge after ``rst_n`` is
+       asserted. The registers keep their values. After the memory clear the
+       next burst takes a new snapshot.
    * - ``presetn`` during a snapshot
      - The register half returns to idle and its registers to their
-       defaults. The core discards the snapshot (the APB domain was seen in
-       reset inside its window) and takes a new one once ``presetn`` is
-       released; the burst waits for it.
+       defaults. Whether the burst keeps the snapshot follows Snapshot hold.
+       A snapshot taken again waits for ``presetn`` to be released, and the
+       burst waits for it.
+   * - ``rst_n`` in any cycle of a clear request, from the write to CLEAR to
+       the end of its handshake
+     - The memory clear that follows the reset serves the request. READY
+       rises once, at the time given in Timing of accesses, CLEAR reads 0
+       from then on, and no second clear follows.
+   * - ``rst_n`` in any cycle around the end of a burst, while its status
+       crosses
+     - IRQ_STATUS.BURST is set for that burst if the register file saw its
+       status before the reset, and not set otherwise. A bit already set
+       stays set. HOPS, STATUS.HOP and STATUS.FREEZE read 0 from the fall of
+       READY on, and the next burst sets IRQ_STATUS.BURST again.
    * - Both resets together
      - Each domain resets; the first burst after the clear uses the register
        defaults, or the values written before its snapshot.

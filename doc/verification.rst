@@ -4,9 +4,15 @@ aec: verification
 The block is verified at its ports by one self-checking testbench, ``aec_tb``,
 written from the interface document and the specification without reference
 to the RTL. Every output frame is compared bit for bit with the reference
-model's vectors in ``tests/cases``. The bench drives the design through its
-ports alone and never looks inside it. The same sources run in Verilator and
-in the four-state simulator.
+model's vectors in ``tests/cases``. The bench drives and watches the design
+through its ports alone. The same sources run in Verilator, in the four-state
+simulator and on the netlists of sign-off's gate simulation.
+
+Memory activity is not visible at the ports, so it is counted by a separate
+check, ``make sram-activity``, which compiles the same bench together with a
+monitor bound to the kit's SRAM cells. Those cells keep their module and pin
+names in the RTL and in every netlist, while the hierarchy above them is
+flattened.
 
 Testbench
 ---------
@@ -28,12 +34,20 @@ Testbench
    * - ``aec_stream_sink``
      - output sink with random stalls; checks every frame against set A, set
        B or either set for a whole hop, and the output protocol
+   * - ``aec_sram_monitor``
+     - bound to every SRAM cell in ``make sram-activity`` only; counts itself,
+       enables without a read or a write, and the reads and writes of
+       ``u_spec``
 
 ``clk`` runs at the period given by ``+period_ns`` (10.85 ns by default) and
 ``pclk`` at 20 ns, from a phase drawn from ``+seed``. Each reset is held for
-exactly 80 ns, four cycles of the slower clock, and is released away from
-the edges of both clocks so that every simulator sees the same first cycle.
-Both sources offer sample 0 while the core is in reset, so every release of
+exactly 80 ns, four cycles of the slower clock, and both of its edges lie at
+least 1 ns from the rising edges of both clocks, so that every simulator sees
+them in the same cycle. The bench places those edges from the last clock
+edges seen, and counts ``clk`` cycles between events as edges, because the
+four-state simulator was seen to run ``clk`` at 10.86 ns (its half period
+rounded to 10 ps), so that its edges drift from the nominal grid. Both
+sources offer sample 0 while the core is in reset, so every release of
 ``rst_n`` is followed by a transfer request in its first cycle, and the first
 APB access after every release of ``presetn`` starts in its first cycle.
 
@@ -46,7 +60,10 @@ one burst apart. A case without one is fed as fast as the block accepts.
 
 The snapshot hold is found from outside: the bench writes ``IRQ_ENABLE``
 with its own value back to back, and the first write that waits marks the
-hold, which is over when that write completes.
+hold. Its end is the ``pclk`` edge at which ``apb_ready`` rises for that
+write, one cycle before the write completes. A wait state is judged between
+``pclk`` edges, because the bench's own APB controls change in the time step
+of the edge.
 
 Checks in every run
 -------------------
@@ -118,29 +135,42 @@ Runs
        cycles across hop boundaries; output in order
      - interface, Output stall across a hop boundary
    * - ``+test=regs``
-     - short, hop 0
+     - short, hop 0, adaptation off
      - reset value of every register; every writable bit with four patterns;
        reserved bits read 0; RO registers ignore writes without an error; RW1C;
        address bits 1:0 ignored; ``apb_slverr`` on ten unmapped addresses, read
        and write, with no effect; ``irq`` from each enable; an access in the
-       first cycle after ``presetn``
-     - interface, Registers
+       first cycle after ``presetn``. Then ``rst_n`` in each ``clk`` cycle
+       from 6 before to 11 after the burst interrupt of hop 0 (18 points,
+       counted from the offer of its first output frame, with the output
+       stalled): IRQ_STATUS.BURST stays set if it was set before the reset,
+       is set from 6 cycles after the interrupt's place on, HOPS and STATUS
+       read 0 once READY is back, and both outcomes occur
+     - interface, Registers; interface, Requests that meet
    * - ``+test=resets``
      - cfgswitch, fast
      - ``rst_n`` alone in a burst (registers kept, streams restart at sample
        0); ``presetn`` alone between snapshots (defaults, no BURST); ``presetn``
-       inside a hold (that hop uses the defaults, set B); ``rst_n`` inside a
-       hold (the stalled write completes, registers kept); both together; each
-       at 80 ns with an access in the first cycle after it
-     - interface, Requests that meet; L2
+       inside a hold (that hop uses the defaults, set B); ``rst_n`` in each
+       ``clk`` cycle from 16 before to 8 after the end of the snapshot hold
+       of hop 0 (25 points, counted from the transfer of its last reference
+       sample, each after a core reset): a write stalled by the hold
+       completes within four ``pclk`` edges, registers kept, no BURST, and
+       points ahead of, in and after the hold all occur; the hop after the
+       sweep matches set A; both together; each at 80 ns with an access in
+       the first cycle after it
+     - interface, Requests that meet; L2; requirements, resets in each cycle
+       of a transfer between clocks
    * - ``+test=snapshot``
-     - cfgswitch, twice with a clear between, fast with the last reference
-       sample of each hop released by the bench
-     - ``presetn`` at each pclk offset from W + 5 cycles ahead of the end of
-       the hold (W its length, 4 cycles in the present RTL) to 5 after it; every hop equals set A or set B in full; set B
-       whenever ``presetn`` falls before the hold ends, set A from 8 cycles
-       after; registers at their defaults after each ``presetn``
-     - L2; requirements, resets in each cycle of a transfer between clocks
+     - cfgswitch, 8 hops and then 5 after a clear, fast with the last
+       reference sample of each hop released by the bench
+     - ``presetn`` ahead of the hold, early in it and in its last ``pclk``
+       cycle, then in each ``clk`` cycle after it, from before edge 1 to
+       after edge 8 (12 points); each hop is judged to the cycle, set B
+       before edge 5 and set A after it, and points after edges 4 and 5
+       must both occur; registers at their defaults after each ``presetn``
+     - interface, Snapshot hold; L2; requirements, resets in each cycle of a
+       transfer between clocks
    * - ``+test=wrburst``
      - wrburst, 8 hops, fast
      - every configuration register written inside a burst, 3,000 cycles
@@ -150,9 +180,12 @@ Runs
      - interface, APB write during a burst; L2
    * - ``+test=lead``
      - short, first 4 hops twice
-     - the reference 100 samples ahead of the beams, then after a clear
-       through CLEAR the beams 100 frames ahead; no sample lost
-     - L4
+     - the reference 100 samples ahead of the beams; after a clear through
+       CLEAR the beams 100 frames ahead, and ``rst_n`` alone once they lead
+       by 100 frames in hop 1; both sources restart from sample 0 together,
+       the beams lead again, and the 4 hops after the restart match the
+       model; no sample lost
+     - L4; design review, R3
    * - ``+test=tone``
      - tone, 10 hops
      - suppressor on a near-end tone against the model
@@ -164,13 +197,63 @@ Runs
    * - ``+test=clear``
      - short, first 4 hops
      - CLEAR written inside a burst reads 1 until taken; ``STATUS.READY`` falls
-       and rises with ``IRQ_STATUS.READY``; the streams restart at sample 0
-     - interface, Clear request during traffic; L1
+       and rises with ``IRQ_STATUS.READY``; the streams restart at sample 0.
+       Then, with the streams stopped, ``rst_n`` in each ``clk`` cycle from
+       the completion of a write to CLEAR to 16 cycles after it (17 points):
+       the READY interrupt comes 10,752 to 10,764 cycles after the release,
+       CLEAR then reads 0 and READY stays high
+     - interface, Clear request during traffic; interface, Requests that
+       meet; L1
    * - ``+test=freeze``
      - freeze, 12 hops
      - after a clear, far-end speech only; the detector freezes and adapts
        again; the freeze limit against the reference energy of each hop
      - specification, Double-talk detector
+
+SRAM activity
+-------------
+
+The counting checks run only when ``+sram_monitor`` is given. Without it they
+are not part of the run, which is the case for all twelve sign-off runs and
+for the gate simulations. With it, the run fails unless exactly 14 monitors
+are bound, one for each SRAM cell, because a count from fewer cells would
+pass for the wrong reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Source
+   * - no SRAM is enabled in a cycle without a read or a write
+     - interface, Memory activity
+   * - between two burst interrupts served in a row, exactly 1,024 reads
+       and 1,024 writes of ``u_spec``
+     - interface, Memory activity
+
+``make sram-activity`` runs ``+test=lead +sram_monitor`` in the four-state
+simulator with the kit's cell and SRAM models, on the RTL and on the placed
+netlist, and fails on either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Monitors
+     - Enables without access
+     - ``u_spec`` reads, writes
+     - Result
+   * - RTL
+     - 14
+     - 0
+     - 8,192, 9,747
+     - BENCH PASS
+   * - placed netlist
+     - 14
+     - 0
+     - 8,192, 9,747
+     - BENCH PASS
+
+Both runs together took 29 s.
 
 Each check was seen to fail once on a bad input: a corrupted frame of
 ``expected.hex`` and of ``expected_b.hex``, a hop equal to neither set, a
@@ -178,7 +261,126 @@ line that the case parser does not know, a stand-in design whose first
 output came after 48,726 cycles, one that set ``IRQ_STATUS.BURST`` on
 ``presetn``, and the RTL itself for the output spacing, the stall with a
 free hop buffer (at a 16-cycle bound) and unknown controls at the first
-edge.
+edge. The checks added with the reset sweeps and the memory monitor failed
+on copies of the RTL changed by hand in the build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run and result
+   * - guard of the snapshot one core cycle shorter (``aec_cdc``)
+     - ``+test=snapshot``: the point after edge 4 gave set A, 128 frames
+       against set B
+   * - the echo power pass reading ``u_spec`` in every even tick
+       (``aec_pass``, mutant 28)
+     - ``make sram-activity SRAM_ACTIVITY_RTL=...`` with the changed copy:
+       the RTL run failed with 1,044 reads and 1,024 writes of ``u_spec`` in
+       each of the six bursts checked
+   * - the 512x32 wrapper enabling its SRAM in every cycle
+     - ``+test=stalls`` with the monitor: an SRAM enabled in 206,470 cycles
+       without a read or a write
+   * - none (the monitor left out of the file list)
+     - ``+test=lead +sram_monitor``: 0 SRAM monitors bound, 14 expected
+   * - a clear request seen during phase A of a clear not taken
+       (``aec_seq``)
+     - ``+test=clear``: a second clear at 9 of the 17 points, seen as READY
+       low after its interrupt or as the interrupt 21,510 cycles after the
+       release
+   * - IRQ_STATUS cleared while READY is low (``aec_regs``)
+     - ``+test=regs``: IRQ_STATUS.BURST cleared by the reset at 11 points
+
+A wrong expected value in a bench copy failed the others: a bound of three
+``pclk`` edges for the release of a stalled write (``+test=resets``, 6
+errors), and a reference source that keeps running across the core reset
+with the beams ahead (``+test=lead``, the watchdog ends the run after
+600,000 cycles without output).
+
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic.
+With the twelve runs of the sign-off bench, which has no SRAM monitor, the
+draws gave these results (``--only design,bench,coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Limit
+   * - mutants caught, all modules
+     - 26 of 30 (86.7%), one more proved equivalent
+     - 26 of 30
+   * - mutants caught, control logic
+     - 16 of 20 (80%), two more proved equivalent
+     - 14 of 20
+   * - line coverage
+     - 98.2% (2,423 of 2,468)
+     - 90%
+   * - branch coverage
+     - 97.4% (1,061 of 1,089)
+     - 90%
+   * - bench time, twelve runs
+     - 49 s
+     - 40 s
+
+The bench time is over the 40 s that sign-off asks for, which it reports as
+a note and which slows the gate simulation and mutant checks.
+
+Mutant 11 (the snapshot guard one cycle shorter) is caught by
+``+test=snapshot``, which judges each hop to the ``clk`` cycle of the
+interface document's Snapshot hold. The survivors of the draw over all
+modules are 19, 21, 28 and 29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 19
+     - ``aec_pass_return`` shifts its entries with one waiting
+     - proof on the module, below
+   * - 21
+     - no reset of the read register of the 512x32 wrapper in ``u_refm``
+     - reasoning and a run, below
+   * - 28
+     - ``u_spec`` read in every even tick of the echo power pass, where no
+       pass uses the data
+     - caught by ``make sram-activity``, with 1,044 reads of ``u_spec`` in
+       each burst against 1,024
+   * - 29
+     - ``pass_channel`` loaded in TASK_WAIT instead of TASK_LAUNCH
+     - reasoning, below
+
+The survivors of the control draw are 96 (``operand_load`` of the
+butterfly stuck at 1), 99 and 106 (a stall condition of the reciprocal and
+of the step unit stuck at 0) and 102 (a term of ``engine_tail`` in
+``aec_seq`` stuck at 0). They are not yet answered.
+
+Mutants 19, 21 and 29 change no output and no SRAM pin:
+
+* Mutant 19 makes ``aec_pass_return`` shift its entries when a return
+  arrives in the cycle of a take with none waiting, as it does with two
+  waiting. A proof on the module (SymbiYosys,
+  ``abc pdr``, a miter of the module against its mutant with 4-bit data)
+  shows that the output data never differ, under the module's own two
+  assertions (no take without data, no overflow), which every run checks.
+* Mutant 21 drops the reset of the read register of the 512x32 wrapper in
+  ``u_refm``. That register loads the SRAM output on every edge, so it
+  differs only while ``rst_n`` is low and in the first cycle after. Every
+  user takes it only two cycles after its own read (the lanes through
+  ``refm_back_2``, the pass unit through its return buffer, which counts
+  issued reads from reset), and no read is issued in reset or in that
+  cycle. A copy of the RTL without the reset in the build folder passed all
+  twelve runs from a random start.
+* Mutant 29 changes the state in which ``aec_seq`` loads ``pass_channel``
+  from TASK_LAUNCH to TASK_WAIT. The pass unit reads ``pass_channel`` only
+  at its start, which follows TASK_LAUNCH by one cycle, and TASK_LAUNCH is
+  entered only from TASK_WAIT with the same ``engine_task`` and command.
+  The mutant loads the same value one cycle earlier, and it is unchanged
+  when the pass unit takes it.
 
 Not checked
 -----------
@@ -191,15 +393,17 @@ Not checked
   check the outputs instead.
 * ``IRQ_STATUS.BURST`` within eight pclk cycles of the burst end, and
   whether ``IRQ_STATUS.READY`` is set after ``presetn`` alone, are not judged.
-* ``rst_n`` is asserted inside one snapshot hold, not in every cycle of it.
-* The end of the snapshot guard is not judged to the cycle. A ``presetn``
-  that falls between the end of the hold and 8 pclk cycles after it may give
-  either set, because the specification places the guard four core cycles
-  after the internal acknowledge falls and leaves free both the pclk edge of
-  that fall and whether the fourth cycle is included.
-* A reset of the core alone is tested with both streams level; the case of
-  the beams leading the reference by many frames at the moment of the reset
-  is covered by the restart rule of the interface document, not by a run.
+* Around the end of a burst, a core reset may leave IRQ_STATUS.BURST set or
+  not. The run checks that a bit already set stays set and that both
+  outcomes occur, but not at which cycle the outcome changes, because the
+  end of the burst is not seen at the ports.
+* The synchronizers' extra cycle in silicon near the boundary of Snapshot
+  hold is not simulated. Every simulated reset edge lies 1 ns or more from
+  both clocks' edges.
+* Memory accesses are counted only in the lead run of ``make
+  sram-activity``, on the RTL and the placed netlist. The ``u_spec`` count
+  is the only access count, and the other memories are held only to no
+  enable without a read or a write.
 * ``out_data`` while ``out_valid`` is low.
 * The scan ports and the test modes are left to the scan shift simulation of
   the final netlist and to timing in shift and capture mode.

@@ -750,6 +750,20 @@ class Config:
         return (self.registers[0x028] >> 16) & 0x7FFF
 
 
+# The register set that a burst uses when presetn is asserted around its
+# snapshot. The hold ends at the pclk edge at which apb_ready rises for a
+# write that it stalled; clk edges are counted from that pclk edge.
+GUARD_EDGES = 5
+
+
+def snapshot_config(written, clk_edges_before_presetn):
+    """Config of the burst: written, or the reset values if presetn fell before
+    edge GUARD_EDGES after the hold end (None: before the hold ended)."""
+    if clk_edges_before_presetn is None or clk_edges_before_presetn < GUARD_EDGES:
+        return Config()
+    return written.copy()
+
+
 # hop model
 
 class Aec:

@@ -37,6 +37,21 @@ module aec_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // edges as the simulator placed them
+  real clk_last_ns = -1.0;
+  real clk_step_ns = 0.0;
+  real pclk_first_ns = -1.0;
+
+  always @(posedge clk) begin
+    if (clk_last_ns >= 0.0)
+      clk_step_ns = $realtime - clk_last_ns;
+    clk_last_ns = $realtime;
+  end
+
+  always @(posedge pclk)
+    if (pclk_first_ns < 0.0)
+      pclk_first_ns = $realtime;
+
   // Both resets start high and fall at the test's first step, so that the
   // asynchronous resets see an edge in a four-state simulator as well.
   logic        rst_n = 1'b1;
@@ -164,6 +179,10 @@ module aec_tb;
   string test_name = "";
   int    errors = 0;
 
+  // The SRAM counts need the monitor bound to every kit SRAM cell, which the
+  // sign-off bench leaves out. +sram_monitor turns the count checks on.
+  bit    sram_counting = 0;
+
   task automatic fail(input string text);
     errors++;
     $display("BENCH ERROR %s: %s (at %0.3f ns)", test_name, text, $realtime);
@@ -174,7 +193,15 @@ module aec_tb;
   endtask
 
   task automatic finish_run();
-    int total = errors + u_apb.errors + u_output.errors + u_output.mismatches;
+    int total;
+    if (sram_counting)
+      note($sformatf("%0d SRAM monitors: %0d idle enables, %0d reads and %0d writes of u_spec",
+                     monitors_bound, idle_enables, spectra_reads, spectra_writes));
+    if (sram_counting && monitors_bound != SRAM_CELLS)
+      fail($sformatf("+sram_monitor given but %0d SRAM monitors bound, %0d expected", monitors_bound, SRAM_CELLS));
+    if (sram_counting && idle_enables != 0)
+      fail($sformatf("an SRAM enabled in %0d cycles without a read or a write", idle_enables));
+    total = errors + u_apb.errors + u_output.errors + u_output.mismatches;
     $display("%s: longest beam_ready low with a hop buffer free: %0d cycles", test_name, longest_beam_stall);
     $display("%s: %0d output frames checked, %0d mismatching, %0d protocol and bench errors, %0d other checks failed",
              test_name, u_output.received_total, u_output.mismatches, u_output.errors + u_apb.errors, errors);
@@ -358,39 +385,75 @@ module aec_tb;
       shadow[i] = register_reset(i);
   endtask
 
-  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+  // Register accesses are served by one process, so that the many calls
+  // stay small once the simulator has expanded them in place.
+  bit          access_pending = 0;
+  bit          access_write = 0;
+  bit          access_compare = 0;
+  logic [11:0] access_addr = '0;
+  logic [31:0] access_data = '0;
+  logic [31:0] access_expected = '0;
+  logic [31:0] access_mask = '0;
+  logic [31:0] access_rdata;
+  string       access_what = "";
+  event        access_requested;
+  event        access_served;
+
+  initial begin
     logic slverr;
-    int waits;
-    int index = register_index(addr);
-    u_apb.write(addr, data, slverr, waits);
-    if (u_apb.last_aborted)
-      return;
-    if (slverr !== (index < 0))
-      fail($sformatf("write %08h to %03h: apb_slverr %b", data, addr, slverr));
-    if (index >= 0 && register_access(index) == ACCESS_RW)
-      shadow[index] = data & register_mask(index);
+    int   waits;
+    int   index;
+    forever begin
+      while (!access_pending)
+        @(access_requested);
+      index = register_index(access_addr);
+      if (access_write)
+        u_apb.write(access_addr, access_data, slverr, waits);
+      else
+        u_apb.read(access_addr, access_rdata, slverr, waits);
+      if (!u_apb.last_aborted) begin
+        if (slverr !== (index < 0))
+          fail($sformatf("%s of %03h: apb_slverr %b", access_write ? "write" : "read", access_addr, slverr));
+        if (access_write && index >= 0 && register_access(index) == ACCESS_RW)
+          shadow[index] = access_data & register_mask(index);
+        if (!access_write && waits != 0 && presetn_settled())
+          fail($sformatf("read of %03h waited %0d cycles", access_addr, waits));
+        if (!access_write && access_compare && (access_rdata & access_mask) !== (access_expected & access_mask))
+          fail($sformatf("%s: register %s reads %08h, expected %08h under mask %08h", access_what,
+                         register_name(index), access_rdata, access_expected, access_mask));
+      end
+      access_pending = 0;
+      -> access_served;
+    end
+  end
+
+  task automatic register_access_wait(input bit write, input logic [11:0] addr, input logic [31:0] data,
+                                      input bit compare, input logic [31:0] mask, input string what);
+    access_write = write;
+    access_addr = addr;
+    access_data = data;
+    access_expected = data;
+    access_compare = compare;
+    access_mask = mask;
+    access_what = what;
+    access_pending = 1;
+    -> access_requested;
+    while (access_pending)
+      @(access_served);
+  endtask
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
+    register_access_wait(1, addr, data, 0, '0, "");
   endtask
 
   task automatic reg_read(input logic [11:0] addr, output logic [31:0] data);
-    logic slverr;
-    int waits;
-    int index = register_index(addr);
-    u_apb.read(addr, data, slverr, waits);
-    if (u_apb.last_aborted)
-      return;
-    if (slverr !== (index < 0))
-      fail($sformatf("read of %03h: apb_slverr %b", addr, slverr));
-    if (waits != 0 && presetn_settled())
-      fail($sformatf("read of %03h waited %0d cycles", addr, waits));
+    register_access_wait(0, addr, '0, 0, '0, "");
+    data = access_rdata;
   endtask
 
   task automatic expect_register(input logic [11:0] addr, input logic [31:0] expected,
                                  input logic [31:0] mask, input string what);
-    logic [31:0] data;
-    reg_read(addr, data);
-    if ((data & mask) !== (expected & mask))
-      fail($sformatf("%s: register %s reads %08h, expected %08h under mask %08h", what,
-                     register_name(register_index(addr)), data, expected, mask));
+    register_access_wait(0, addr, expected, 1, mask, what);
   endtask
 
   // configuration registers against the shadow
@@ -415,33 +478,61 @@ module aec_tb;
     return presetn === 1'b1 && pcycle > presetn_release_pcycle + 3;
   endfunction
 
+  // Judged between pclk edges, because the bench's own APB controls change
+  // in the same time step as the edge.
+  function automatic bit access_stalled();
+    return apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready !== 1'b1;
+  endfunction
+
   // reset pulses
+  real    reset_asserted_ns = 0.0;
+  longint reset_asserted_cycle = 0;
+  bit     reset_during_stall = 0;
+  bit     reset_during_irq = 0;
+
   function automatic real edge_distance(real t, real start, real period);
     real phase = t - start;
     phase = phase - period * real'($floor(phase / period));
     return phase < period - phase ? phase : period - phase;
   endfunction
 
-  // Release time away from the edges of both clocks, so that the first
-  // cycle after the release is the same on every simulator.
-  function automatic real release_time(real earliest);
-    real t = earliest + real'($urandom_range(0, 9000)) / 1000.0;
-    while (edge_distance(t, clk_period / 2.0, clk_period) < 1.0 || edge_distance(t, pclk_start, pclk_period) < 1.0)
+  // A reset is asserted for exactly RESET_NS, and both of its edges stay
+  // at least 1 ns from the rising edges of both clocks, so that the cycle in
+  // which either edge is seen is the same on every simulator.
+  localparam real RESET_NS = 80.0;
+  localparam real RESET_LEAD_NS = 0.5;
+
+  // The edges are placed from the last ones seen, because a simulator with
+  // a coarser time precision rounds the half periods and the clocks drift
+  // from their nominal grid.
+  function automatic bit near_edge(real t);
+    real clk_first = clk_last_ns < 0.0 ? clk_period / 2.0 : clk_last_ns;
+    real clk_step = clk_step_ns > 0.0 ? clk_step_ns : clk_period;
+    real pclk_first = pclk_first_ns < 0.0 ? pclk_start : pclk_first_ns;
+    return edge_distance(t, clk_first, clk_step) < 1.0 || edge_distance(t, pclk_first, pclk_period) < 1.0;
+  endfunction
+
+  function automatic real reset_time(real earliest);
+    real t = earliest;
+    while (near_edge(t) || near_edge(t + RESET_NS))
       t = t + 0.37;
     return t;
   endfunction
 
-  // Asserts the chosen resets within a few ns, for exactly the minimum
-  // length, and returns at the release. The sources offer sample 0 while
-  // the core is in reset, so the first cycle after the release carries a
-  // transfer request on both streams.
-  localparam real RESET_NS = 80.0;
-  localparam real RESET_LEAD_NS = 0.5;
+  // rising pclk edges after time from, up to and including time to
+  function automatic longint pclk_edges_between(real from, real to);
+    return longint'($floor((to - pclk_first_ns) / pclk_period)) - longint'($floor((from - pclk_first_ns) / pclk_period));
+  endfunction
 
-  task automatic reset_pulse(input bit core, input bit apb, input int frames_after);
-    real now = $realtime;
-    real release_at = release_time(now + RESET_NS);
-    #(release_at - RESET_NS - now);
+  // The sources offer sample 0 while the core is in reset, so the first
+  // cycle after the release carries a transfer request on both streams.
+  task automatic reset_at(input bit core, input bit apb, input int frames_after, input real at);
+    if (at > $realtime)
+      #(at - $realtime);
+    reset_asserted_ns = $realtime;
+    reset_asserted_cycle = cycle;
+    reset_during_stall = access_stalled();
+    reset_during_irq = irq === 1'b1;
     if (core) begin
       rst_n = 1'b0;
       drop_allowed = 1;
@@ -454,9 +545,8 @@ module aec_tb;
       shadow_defaults();
     end
     #(RESET_NS);
-    if (core) begin
+    if (core)
       rst_n = 1'b1;
-    end
     if (apb) begin
       presetn = 1'b1;
       presetn_release_pcycle = pcycle;
@@ -468,6 +558,11 @@ module aec_tb;
           drop_allowed = 0;
         end
       join_none
+  endtask
+
+  // within a few ns from now
+  task automatic reset_pulse(input bit core, input bit apb, input int frames_after);
+    reset_at(core, apb, frames_after, reset_time($realtime + real'($urandom_range(0, 9000)) / 1000.0));
   endtask
 
   // waits
@@ -542,24 +637,30 @@ module aec_tb;
   endfunction
 
   // snapshot windows, seen from the APB side as stalled writes
-  real window_end_ns;
-  int  window_cycles;
+  real    window_end_ns;
+  int     window_cycles;
+  longint window_ready_cycle;
+
+  // clk edges up to the last rise of apb_ready, which ends a stalled write's wait
+  longint ready_rise_cycle = 0;
+
+  always @(posedge apb_ready)
+    ready_rise_cycle = cycle;
 
   // Writes IRQ_ENABLE with its own value back to back until one stalls,
   // and returns once that write has completed, so the hold is over.
   task automatic find_snapshot(input longint timeout_cycles, output bit found);
     longint deadline = cycle + timeout_cycles;
-    logic slverr;
-    int waits;
     found = 0;
     while (cycle < deadline && presetn === 1'b1 && rst_n === 1'b1) begin
-      u_apb.write(ADDR_IRQ_ENABLE, shadow[register_index(ADDR_IRQ_ENABLE)], slverr, waits);
+      reg_write(ADDR_IRQ_ENABLE, shadow[register_index(ADDR_IRQ_ENABLE)]);
       if (u_apb.last_aborted)
         return;
-      if (waits > 0) begin
+      if (u_apb.last_waits > 0) begin
         found = 1;
-        window_cycles = waits;
+        window_cycles = u_apb.last_waits;
         window_end_ns = u_apb.last_done_ns;
+        window_ready_cycle = ready_rise_cycle;
         return;
       end
     end
@@ -609,6 +710,8 @@ module aec_tb;
   task automatic serve_bursts(input int first, input int last);
     bit seen;
     logic [31:0] data;
+    int reads_before = 0;
+    int writes_before = 0;
     if (first == 0)
       apply_timed_writes(1);
     for (int h = first; h <= last; h++) begin
@@ -616,6 +719,14 @@ module aec_tb;
         apply_timed_writes(h + 2);
       wait_irq($sformatf("the burst interrupt of hop %0d", h));
       burst_end_ns[h] = irq_seen_ns;
+
+      // the first burst of a call may follow a memory clear
+      if (sram_counting && h > first && (spectra_reads - reads_before != SPECTRA_ACCESSES
+                                         || spectra_writes - writes_before != SPECTRA_ACCESSES))
+        fail($sformatf("burst of hop %0d: %0d reads and %0d writes of u_spec, %0d of each expected", h,
+                       spectra_reads - reads_before, spectra_writes - writes_before, SPECTRA_ACCESSES));
+      reads_before = spectra_reads;
+      writes_before = spectra_writes;
       reg_read(ADDR_IRQ_STATUS, data);
       if (data[0] !== 1'b1)
         fail($sformatf("irq high after hop %0d but IRQ_STATUS reads %08h", h, data));
@@ -724,8 +835,7 @@ module aec_tb;
   // plus at most a few ns that move its release off the clock edges.
   task automatic power_on();
     real release_at = RESET_LEAD_NS + RESET_NS;
-    while (edge_distance(release_at, clk_period / 2.0, clk_period) < 1.0
-           || edge_distance(release_at, pclk_start, pclk_period) < 1.0)
+    while (near_edge(release_at))
       release_at = release_at + 0.37;
     shadow_defaults();
     #(RESET_LEAD_NS);
@@ -863,6 +973,9 @@ module aec_tb;
       fail("the output never stalled");
   endtask
 
+  // the burst interrupt of hop 0, in clk edges after its first output offer
+  longint status_irq_edges = 0;
+
   // registers
   task automatic test_regs();
     logic [31:0] data;
@@ -953,11 +1066,15 @@ module aec_tb;
     expect_register(ADDR_CLEAR, 32'h0, 32'hFFFF_FFFF, "write of 0 to CLEAR");
     expect_register(ADDR_STATUS, STATUS_READY, 32'hFFFF_FFFF, "write of 0 to CLEAR");
 
-    // one hop for the burst interrupt and the hop counters
+    // One hop for the burst interrupt and the hop counters. Adaptation is
+    // off, which changes no output of hop 0 and shortens the burst for the
+    // status sweep that follows.
     apply_case_writes();
+    reg_write(ADDR_CTRL, 32'h0000_0004);
     reg_write(ADDR_IRQ_ENABLE, IRQ_BURST);
     start_streams(frames_of(1), 0, 0, 1);
     wait_irq("the burst interrupt");
+    status_irq_edges = cycle - u_output.first_offer_cycle[0];
     expect_register(ADDR_IRQ_STATUS, IRQ_BURST, 32'hFFFF_FFFF, "burst ended");
     expect_register(ADDR_HOPS, 32'h1, 32'hFFFF_FFFF, "burst ended");
     expect_register(ADDR_STATUS, 32'h0001_0001, 32'hFFFF_FF0F, "burst ended");
@@ -968,6 +1085,62 @@ module aec_tb;
     reg_write(ADDR_IRQ_STATUS, IRQ_BURST);
     expect_register(ADDR_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF, "BURST cleared");
     finish_outputs(frames_of(1));
+
+    sweep_core_reset_in_status();
+  endtask
+
+  // rst_n in every clk cycle around the end of the burst of hop 0, counted
+  // from the offer of its first output frame, which the stalled output never
+  // takes. The hop of the register test gives the place of the interrupt.
+  localparam int STATUS_SWEEP_BEFORE = 6;
+  localparam int STATUS_SWEEP_AFTER = 11;
+  localparam int STATUS_LATE_EDGES = 6;
+
+  task automatic sweep_core_reset_in_status();
+    logic [31:0] data;
+    longint offer_cycle;
+    bit ever_set = 0;
+    bit ever_clear = 0;
+    string text = "";
+
+    note($sformatf("rst_n sweep: the burst interrupt of hop 0 rises %0d clk edges after its first output offer",
+                   status_irq_edges));
+    u_output.restart(0, 1000, 2);
+    reg_write(ADDR_IRQ_ENABLE, IRQ_BURST);
+    clear_irq(IRQ_BURST | IRQ_READY);
+    reset_pulse(1, 0, frames_of(1));
+    for (longint edges = status_irq_edges - STATUS_SWEEP_BEFORE; edges <= status_irq_edges + STATUS_SWEEP_AFTER;
+         edges++) begin
+      bit seen;
+      bit interrupt_before;
+      bit last = edges == status_irq_edges + STATUS_SWEEP_AFTER;
+      waiting_for = "the first output frame of hop 0";
+      while (u_output.first_offer_cycle[0] < 0)
+        @(posedge clk);
+      offer_cycle = u_output.first_offer_cycle[0];
+      while (cycle < offer_cycle + edges)
+        @(posedge clk);
+      waiting_for = "nothing";
+      reset_at(1, 0, last ? 0 : frames_of(1), reset_time($realtime + 1.0));
+      interrupt_before = reset_during_irq;
+      wait_ready(20000, seen);
+      if (!seen)
+        fail("STATUS.READY never rose after rst_n at the end of a burst");
+      reg_read(ADDR_IRQ_STATUS, data);
+      text = {text, data[0] === 1'b1 ? "1" : "0"};
+      ever_set |= data[0] === 1'b1;
+      ever_clear |= data[0] !== 1'b1;
+      if (interrupt_before && data[0] !== 1'b1)
+        fail("rst_n after the burst interrupt cleared IRQ_STATUS.BURST");
+      if (edges >= status_irq_edges + STATUS_LATE_EDGES && !interrupt_before)
+        fail($sformatf("no burst interrupt within %0d clk edges of the first output offer", edges));
+      expect_register(ADDR_HOPS, 32'h0, 32'hFFFF_FFFF, "after rst_n at the end of a burst");
+      expect_register(ADDR_STATUS, STATUS_READY, 32'hFFFF_00F1, "after rst_n at the end of a burst");
+      clear_irq(IRQ_BURST | IRQ_READY);
+    end
+    note($sformatf("rst_n sweep over the status handshake, IRQ_STATUS.BURST after each reset: %s", text));
+    if (!ever_set || !ever_clear)
+      fail("the rst_n sweep did not reach both sides of the status handshake");
   endtask
 
   // Runs the probe and asserts the chosen resets as soon as one of its
@@ -988,8 +1161,8 @@ module aec_tb;
       begin
         longint deadline = cycle + timeout_cycles;
         while (cycle < deadline && !hold_hit) begin
-          @(posedge pclk);
-          if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready !== 1'b1 && presetn === 1'b1) begin
+          @(negedge pclk);
+          if (access_stalled() && presetn === 1'b1) begin
             hold_hit = 1;
             hold_hit_ns = $realtime;
           end
@@ -1002,22 +1175,103 @@ module aec_tb;
       fail("no snapshot hold seen");
   endtask
 
+  // One point of a core reset sweep over the snapshot handshake: hop 0
+  // after a core reset, with its last reference sample held until the
+  // probe runs. With edges >= 0, rst_n falls in the clk cycle that follows
+  // that many edges after the transfer of the sample, and the sources then
+  // restart with frames_after frames.
+  localparam int HOLD_RELEASE_EDGES = 4;
+
+  typedef enum int {BEFORE_HOLD, IN_HOLD, AFTER_HOLD} hold_place_t;
+
+  task automatic core_reset_in_snapshot(input longint edges, input int frames_after, output hold_place_t place);
+    bit found = 0;
+    ref_hold = FRAMES_PER_HOP - 1;
+    waiting_for = "reference sample 126 of hop 0";
+    while (u_reference.taken < FRAMES_PER_HOP - 1)
+      @(u_reference.hop_nearly_taken);
+    waiting_for = "nothing";
+    reset_during_stall = 0;
+    reset_asserted_ns = 0.0;
+    fork
+      find_snapshot(hop_timeout(), found);
+      begin
+        ref_hold = MAX_FRAMES;
+        while (u_reference.taken < FRAMES_PER_HOP)
+          @(u_reference.hop_taken);
+        if (edges >= 0) begin
+          repeat (edges)
+            @(posedge clk);
+          reset_at(1, 0, frames_after, reset_time($realtime + 1.0));
+        end
+      end
+    join
+    if (edges < 0) begin
+      place = AFTER_HOLD;
+      return;
+    end
+    if (reset_during_stall || (found && window_end_ns > reset_asserted_ns)) begin
+      place = IN_HOLD;
+      if (!found)
+        fail("the write stalled by the hold did not complete after rst_n");
+      else if (pclk_edges_between(reset_asserted_ns, window_end_ns) > HOLD_RELEASE_EDGES)
+        fail($sformatf("the write stalled by the hold completed %0.1f ns after rst_n", window_end_ns - reset_asserted_ns));
+    end
+    else if (found && window_end_ns < reset_asserted_ns) begin
+      place = AFTER_HOLD;
+    end
+    else begin
+      place = BEFORE_HOLD;
+    end
+    expect_configuration("after rst_n in the snapshot handshake");
+    expect_register(ADDR_IRQ_STATUS, 32'h0, IRQ_BURST, "after rst_n in the snapshot handshake");
+  endtask
+
+  // rst_n in every clk cycle from well ahead of the snapshot hold of hop 0
+  // to past the end of the guard, whose edges hop 0 measures first
+  localparam int HOLD_SWEEP_BEFORE = 16;
+  localparam int HOLD_SWEEP_AFTER = 8;
+
+  task automatic sweep_core_reset_in_snapshot();
+    hold_place_t place;
+    longint hold_end_edges;
+    int places [3] = '{0, 0, 0};
+    string text = "";
+
+    reset_pulse(1, 0, frames_of(1));
+    core_reset_in_snapshot(-1, 0, place);
+    hold_end_edges = window_ready_cycle - u_reference.hop_end_cycle[0] - 1;
+    note($sformatf("rst_n sweep: the snapshot hold of hop 0 ends %0d clk edges after its last reference sample",
+                   hold_end_edges));
+    reset_pulse(1, 0, frames_of(1));
+    clear_irq(IRQ_BURST | IRQ_READY);
+    for (longint edges = hold_end_edges - HOLD_SWEEP_BEFORE; edges <= hold_end_edges + HOLD_SWEEP_AFTER; edges++) begin
+      if (edges < 0)
+        continue;
+      core_reset_in_snapshot(edges, edges == hold_end_edges + HOLD_SWEEP_AFTER ? frames_of(2) : frames_of(1), place);
+      places[place]++;
+      text = {text, place == BEFORE_HOLD ? "b" : place == IN_HOLD ? "h" : "a"};
+    end
+    ref_hold = MAX_FRAMES;
+    note($sformatf("rst_n sweep over the snapshot handshake (b ahead of the hold, h in it, a after it): %s", text));
+    if (places[BEFORE_HOLD] == 0 || places[IN_HOLD] == 0 || places[AFTER_HOLD] == 0)
+      fail("the rst_n sweep did not reach ahead of, into and past the snapshot hold");
+  endtask
+
   task automatic test_resets();
     bit seen;
-    int hops_final;
 
     read_case("cfgswitch");
     load_case_data("expected_a.hex", "expected_b.hex");
     expect_choice_all(EXPECT_A);
-    hops_final = case_hops < 3 ? case_hops : 3;
 
-    start_case(5, 0, 0, 1, 0, 1);
-    serve_bursts(0, 1);
+    start_case(3, 0, 0, 1, 0, 1);
+    serve_bursts(0, 0);
 
-    // core alone, in the middle of the burst of hop 2
+    // core alone, in the middle of the burst of hop 1
     wait_cycles(INTO_BURST_CYCLES);
     note("rst_n alone in mid-traffic");
-    reset_pulse(1, 0, frames_of(5));
+    reset_pulse(1, 0, frames_of(3));
     expect_register(ADDR_STATUS, 32'h0, STATUS_READY, "core in reset and clear");
     expect_configuration("after rst_n alone");
     expect_register(ADDR_IRQ_STATUS, 32'h0, IRQ_BURST, "after rst_n alone");
@@ -1026,7 +1280,7 @@ module aec_tb;
       fail("STATUS.READY never rose after rst_n");
     expect_register(ADDR_IRQ_STATUS, IRQ_READY, IRQ_READY, "READY rose after rst_n");
     clear_irq(IRQ_READY);
-    serve_bursts(0, 1);
+    serve_bursts(0, 0);
 
     // register file alone, between snapshots
     wait_cycles(INTO_BURST_CYCLES);
@@ -1038,87 +1292,91 @@ module aec_tb;
     expect_register(ADDR_HOPS, 32'h0, 32'hFFFF_FFFF, "after presetn alone");
     apply_case_writes();
 
-    // Register file alone, inside the snapshot hold of hop 3. The hold
-    // follows the end of the burst of hop 2, whose interrupt the reset
+    // Register file alone, inside the snapshot hold of hop 2. The hold
+    // follows the end of the burst of hop 1, whose interrupt the reset
     // then clears, so it is not served.
-    wait_probe_start(3);
+    wait_probe_start(2);
     reset_in_hold(0, 1, 0, hop_timeout());
     if (hold_hit) begin
       reg_write(ADDR_IRQ_ENABLE, IRQ_BURST);
-      u_output.hop_choice[3] = EXPECT_B;
-      note($sformatf("presetn inside the snapshot hold of hop 3 at %0.1f ns", hold_hit_ns));
+      u_output.hop_choice[2] = EXPECT_B;
+      note($sformatf("presetn inside the snapshot hold of hop 2 at %0.1f ns", hold_hit_ns));
       expect_configuration("after presetn in a snapshot");
     end
-    wait_outputs(frames_of(3) + 1);
+    wait_outputs(frames_of(2) + 1);
     apply_case_writes();
 
-    // core alone, inside the snapshot hold of hop 4
-    wait_probe_start(4);
-    reset_in_hold(1, 0, frames_of(2), hop_timeout());
+    // core alone, in every clk cycle of the snapshot handshake of hop 0
+    sweep_core_reset_in_snapshot();
     expect_choice_all(EXPECT_A);
-    if (hold_hit) begin
-      note($sformatf("rst_n inside the snapshot hold of hop 4 at %0.1f ns", hold_hit_ns));
-      // the stalled probe completes once the register file sees the request fall
-      if (!hold_probe_done)
-        fail("the write stalled by the hold did not complete after rst_n");
-      else if (window_end_ns - hold_hit_ns > 20.0 * pclk_period)
-        fail($sformatf("APB write still stalled %0.1f ns after rst_n", window_end_ns - hold_hit_ns));
-      expect_configuration("after rst_n in a snapshot");
-    end
+    reg_write(ADDR_IRQ_ENABLE, IRQ_BURST);
     clear_irq(IRQ_BURST | IRQ_READY);
-    serve_bursts(0, 1);
+    serve_bursts(0, 0);
 
-    // both together
+    // both together, in the middle of the burst of hop 1
     wait_cycles(INTO_BURST_CYCLES);
     note("rst_n and presetn together");
-    reset_pulse(1, 1, frames_of(hops_final));
+    reset_pulse(1, 1, frames_of(1));
     expect_register(ADDR_CTRL, register_reset(0), 32'hFFFF_FFFF, "first access after both resets");
     expect_configuration("after both resets");
     apply_case_writes();
     reg_write(ADDR_IRQ_ENABLE, IRQ_BURST);
-    serve_bursts(0, hops_final - 1);
-    finish_outputs(frames_of(hops_final));
+    serve_bursts(0, 0);
+    finish_outputs(frames_of(1));
   endtask
 
-  // presetn swept across the snapshot hold, one pclk cycle further each hop,
-  // with every hop's output equal to set A or set B in full
+  // presetn swept across the end of the snapshot hold, one point a hop.
+  // Ahead of and inside the hold a point is a pclk cycle counted from the
+  // hold end that hop 0 measured. After it, a point is the clk cycle,
+  // counted from the pclk edge at which the hold ended, in which presetn
+  // falls.
   localparam int SNAPSHOT_PASSES = 2;
+  localparam int GUARD_EDGES = 5;
+  localparam int LAST_EDGE_POINT = 8;
 
   task automatic test_snapshot();
     bit seen;
     bit found;
     real delta_ns = 0.0;
     int window = 0;
-    int offsets [MAX_HOPS];
-    int offset_count = 0;
+    int point_offset [MAX_HOPS];
+    bit point_by_edge [MAX_HOPS];
+    int point_count = 0;
     int sweep = 0;
+    int edges_seen [LAST_EDGE_POINT + 2];
     string report [$];
 
     read_case("cfgswitch");
     load_case_data("expected_a.hex", "expected_b.hex");
+    foreach (edges_seen[i])
+      edges_seen[i] = 0;
 
     for (int pass = 0; pass < SNAPSHOT_PASSES; pass++) begin
+      int pass_hops = case_hops;
       expect_choice_all(EXPECT_A);
 
-      // the last reference sample of every hop waits for the test
+      // The last reference sample of every hop waits for the test. The
+      // second pass takes only the hops that points remain for.
       ref_hold = FRAMES_PER_HOP - 1;
       if (pass == 0) begin
         start_case(case_hops, 0, 0, 1, 0, 1);
         wait_ready(20000, seen);
       end
       else begin
+        if (point_count - sweep < pass_hops)
+          pass_hops = point_count - sweep;
         clear_through_register(0);
-        u_output.restart(frames_of(case_hops), 0, 1);
-        start_streams(frames_of(case_hops), 0, 0, 1);
+        u_output.restart(frames_of(pass_hops), 0, 1);
+        start_streams(frames_of(pass_hops), 0, 0, 1);
       end
 
-      for (int h = 0; h < case_hops; h++) begin
-        real input_end_ns;
-        real target_ns;
-        real asserted_ns = 0.0;
-        bit  stalled_before = 0;
+      for (int h = 0; h < pass_hops; h++) begin
         bit  hold_over = 0;
+        bit  hold_known = 0;
         real hold_end_ns = 0.0;
+        longint hold_end_cycle = 0;
+        real target_ns;
+        longint edges = -1;
 
         if (h > 0) begin
           wait_irq($sformatf("the burst interrupt of hop %0d", h - 1));
@@ -1137,68 +1395,78 @@ module aec_tb;
             return;
           end
           window = window_cycles;
-          delta_ns = window_end_ns - u_reference.hop_end_ns[0];
+          delta_ns = window_end_ns - pclk_period - u_reference.hop_end_ns[0];
           note($sformatf("snapshot hold of hop 0: %0d pclk cycles, ending %0.1f ns after the last reference sample",
                          window, delta_ns));
-
-          // Offsets count pclk cycles from the end of the hold, where the
-          // probe's timing is exact. Both edges of the hold come first, and
-          // the middle of a long hold is thinned to fit the hops.
-          for (int k = -window - 5; k <= 5; k++)
-            if (k >= -3 || k <= -window + 1 || (k % 4) == 0)
-              offsets[offset_count++] = k;
-          if (offset_count > SNAPSHOT_PASSES * case_hops - 1)
-            offset_count = SNAPSHOT_PASSES * case_hops - 1;
+          foreach (point_offset[i]) begin
+            point_offset[i] = 0;
+            point_by_edge[i] = 0;
+          end
+          point_offset[0] = -window - 2;
+          point_offset[1] = -window + 1;
+          point_offset[2] = -1;
+          point_count = 3;
+          for (int n = 0; n <= LAST_EDGE_POINT; n++) begin
+            point_offset[point_count] = n;
+            point_by_edge[point_count] = 1;
+            point_count++;
+          end
           continue;
         end
-        if (sweep >= offset_count) begin
+        if (sweep >= point_count) begin
           ref_hold = (h + 2) * FRAMES_PER_HOP - 1;
           continue;
         end
 
-        // release the last sample, probe, and assert presetn at the offset
+        // release the last sample, probe, and assert presetn at the point
         fork
           find_snapshot(hop_timeout(), hold_over);
           begin
             ref_hold = (h + 2) * FRAMES_PER_HOP - 1;
             while (u_reference.taken < (h + 1) * FRAMES_PER_HOP)
               @(u_reference.hop_taken);
-            input_end_ns = u_reference.hop_end_ns[h];
-            target_ns = input_end_ns + delta_ns + real'(offsets[sweep]) * pclk_period
-                        + real'($urandom_range(50, 950)) / 1000.0 * pclk_period;
-            while (presetn === 1'b1 && $realtime + pclk_period < target_ns) begin
-              @(posedge pclk);
-              if (apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready !== 1'b1)
-                stalled_before = 1;
+            if (point_by_edge[sweep]) begin
+              waiting_for = "the end of a snapshot hold";
+              do
+                @(negedge pclk);
+              while (!access_stalled());
+              @(posedge apb_ready);
+              hold_end_ns = $realtime;
+              hold_end_cycle = cycle;
+              hold_known = 1;
+              waiting_for = "nothing";
+              repeat (point_offset[sweep])
+                @(posedge clk);
+              target_ns = $realtime;
             end
-            if (target_ns > $realtime)
-              #(target_ns - $realtime);
-            if (presetn === 1'b1 && apb_sel === 1'b1 && apb_enable === 1'b1 && apb_ready !== 1'b1)
-              stalled_before = 1;
-            asserted_ns = $realtime;
-            hold_end_ns = window_end_ns;
-            reset_pulse(0, 1, 0);
+            else begin
+              target_ns = u_reference.hop_end_ns[h] + delta_ns + real'(point_offset[sweep]) * pclk_period
+                          + 0.5 * pclk_period;
+            end
+            reset_at(0, 1, 0, reset_time(target_ns + 1.0));
           end
         join
         reg_write(ADDR_IRQ_ENABLE, IRQ_BURST);
 
-        // the hold was over before presetn only if the stalled probe write completed first
-        if (hold_over && hold_end_ns > input_end_ns && hold_end_ns <= asserted_ns) begin
-          if (asserted_ns - hold_end_ns >= 8.0 * pclk_period)
-            u_output.hop_choice[h] = EXPECT_A;
-          else
-            u_output.hop_choice[h] = EXPECT_EITHER;
-          report.push_back($sformatf("pass %0d hop %0d: offset %0d, presetn %0.1f ns after the hold ended",
-                                     pass, h, offsets[sweep], asserted_ns - hold_end_ns));
+        // The probe's stalled write completes one pclk cycle after apb_ready
+        // rises, so a completed probe also gives the hold end.
+        if (!hold_known && hold_over && window_end_ns <= reset_asserted_ns) begin
+          hold_end_ns = window_end_ns - pclk_period;
+          hold_end_cycle = window_ready_cycle;
+          hold_known = 1;
+        end
+        if (hold_known && hold_end_ns < reset_asserted_ns) begin
+          edges = reset_asserted_cycle - hold_end_cycle;
+          u_output.hop_choice[h] = edges >= GUARD_EDGES ? EXPECT_A : EXPECT_B;
+          edges_seen[edges > LAST_EDGE_POINT ? LAST_EDGE_POINT + 1 : edges]++;
+          report.push_back($sformatf("pass %0d hop %0d: presetn %0.1f ns after the hold ended, after clk edge %0d, set %s",
+                                     pass, h, reset_asserted_ns - hold_end_ns, edges,
+                                     edges >= GUARD_EDGES ? "A" : "B"));
         end
         else begin
           u_output.hop_choice[h] = EXPECT_B;
-          if (stalled_before)
-            report.push_back($sformatf("pass %0d hop %0d: offset %0d, presetn inside the hold", pass, h,
-                                       offsets[sweep]));
-          else
-            report.push_back($sformatf("pass %0d hop %0d: offset %0d, presetn ahead of the hold", pass, h,
-                                       offsets[sweep]));
+          report.push_back($sformatf("pass %0d hop %0d: presetn at pclk cycle %0d of the hold end, before it ended, set B",
+                                     pass, h, point_offset[sweep]));
         end
         sweep++;
 
@@ -1211,16 +1479,21 @@ module aec_tb;
         apply_case_writes();
       end
 
-      wait_irq($sformatf("the burst interrupt of hop %0d", case_hops - 1));
+      wait_irq($sformatf("the burst interrupt of hop %0d", pass_hops - 1));
       clear_irq(IRQ_BURST);
-      finish_outputs(frames_of(case_hops));
-      for (int h = 0; h < case_hops; h++)
+      finish_outputs(frames_of(pass_hops));
+      for (int h = 0; h < pass_hops; h++)
         if (u_output.hop_outcome[h] != "")
           report.push_back($sformatf("pass %0d hop %0d: output %s", pass, h, u_output.hop_outcome[h]));
     end
     ref_hold = MAX_FRAMES;
     foreach (report[i])
       note(report[i]);
+
+    // both sides of the guard's end must have been reached
+    for (int n = GUARD_EDGES - 1; n <= GUARD_EDGES; n++)
+      if (edges_seen[n] == 0)
+        fail($sformatf("no presetn fell after exactly %0d clk edges of the hold end", n));
   endtask
 
   // the reference leads by 100 samples, then after a clear the beams lead by 100 frames
@@ -1228,6 +1501,7 @@ module aec_tb;
   localparam int SHORT_HOPS = 4;
 
   task automatic test_lead();
+    bit seen;
     read_case("short");
     load_case_data("expected.hex", "");
     if (case_hops > SHORT_HOPS)
@@ -1244,9 +1518,25 @@ module aec_tb;
     lead = LEAD_BEAMS;
     u_output.restart(frames_of(case_hops), 0, 1);
     start_streams(frames_of(case_hops), case_pace, 0, 1);
+
+    // a core reset alone while the beams lead by 100 frames, after which
+    // both sources restart from sample 0 together
+    waiting_for = "the beams 100 frames ahead in hop 1";
+    while (u_beams.taken < FRAMES_PER_HOP + LEAD)
+      @(posedge clk);
+    waiting_for = "nothing";
+    note($sformatf("rst_n with the beams ahead: %0d beam frames and %0d reference samples taken",
+                   u_beams.taken, u_reference.taken));
+    if (u_beams.taken - u_reference.taken < LEAD)
+      fail($sformatf("the beams lead by %0d frames at rst_n, %0d wanted", u_beams.taken - u_reference.taken, LEAD));
+    reset_pulse(1, 0, frames_of(case_hops));
+    wait_ready(20000, seen);
+    if (!seen)
+      fail("STATUS.READY never rose after rst_n with the beams ahead");
+    clear_irq(IRQ_BURST | IRQ_READY);
     serve_bursts(0, case_hops - 1);
     finish_outputs(frames_of(case_hops));
-    note($sformatf("beams ahead: %0d beam frames and %0d reference samples taken",
+    note($sformatf("beams ahead after the restart: %0d beam frames and %0d reference samples taken",
                    u_beams.taken, u_reference.taken));
   endtask
 
@@ -1274,7 +1564,55 @@ module aec_tb;
     start_streams(frames_of(case_hops), case_pace, 0, 1);
     serve_bursts(0, case_hops - 1);
     finish_outputs(frames_of(case_hops));
+
+    sweep_core_reset_in_clear();
   endtask
+
+  // rst_n in every clk cycle of the clear handshake, counted from the pclk
+  // edge at which the write to CLEAR completes. The streams are stopped.
+  localparam int CLEAR_SWEEP_EDGES = 16;
+
+  task automatic sweep_core_reset_in_clear();
+    logic [31:0] data;
+    string text = "";
+    reg_write(ADDR_IRQ_ENABLE, IRQ_READY);
+    for (int edges = 0; edges <= CLEAR_SWEEP_EDGES; edges++) begin
+      longint release_cycle;
+      longint ready_cycles;
+      clear_irq(IRQ_BURST | IRQ_READY);
+      reg_write(ADDR_CLEAR, 32'h1);
+      repeat (edges)
+        @(posedge clk);
+      reset_at(1, 0, 0, reset_time($realtime + 1.0));
+      release_cycle = cycle;
+      wait_irq("the READY interrupt after rst_n in the clear handshake");
+      ready_cycles = cycle - release_cycle;
+      text = {text, $sformatf(" %0d", ready_cycles)};
+      if (ready_cycles < CLEAR_CYCLES || ready_cycles > CLEAR_CYCLES + READY_DELAY_CYCLES)
+        fail($sformatf("READY rose %0d cycles after rst_n released in the clear handshake", ready_cycles));
+
+      // one clear serves the request: CLEAR reads 0 and READY stays high
+      repeat (READY_SETTLE_PCLK)
+        @(posedge pclk);
+      expect_register(ADDR_CLEAR, 32'h0, 32'hFFFF_FFFF, "after rst_n in the clear handshake");
+      expect_register(ADDR_STATUS, STATUS_READY, STATUS_READY, "after rst_n in the clear handshake");
+      expect_register(ADDR_IRQ_STATUS, IRQ_READY, 32'hFFFF_FFFF, "after rst_n in the clear handshake");
+    end
+    note($sformatf("rst_n sweep over the clear handshake, cycles from the release to the READY interrupt:%s", text));
+    clear_irq(IRQ_BURST | IRQ_READY);
+  endtask
+
+  // Each test runs in a process of its own, because the simulator compiles
+  // every process as one function and a single process for all tests takes
+  // most of the bench's build time.
+  bit test_chosen = 0;
+
+  function automatic bit named_test(string name);
+    case (name)
+      "freeze", "wrburst", "stalls", "regs", "resets", "snapshot", "lead", "clear": return 1;
+      default: return 0;
+    endcase
+  endfunction
 
   initial begin
     for (int h = 0; h < MAX_HOPS; h++) begin
@@ -1286,24 +1624,82 @@ module aec_tb;
       fail("no +test given");
       finish_run();
     end
+    sram_counting = $test$plusargs("sram_monitor");
     wait (clocks_ready);
-    case (test_name)
-      "conference": test_workload("conference");
-      "virus":      test_workload("virus");
-      "tone":       test_workload("tone");
-      "dcnyq":      test_workload("dcnyq");
-      "freeze":     test_freeze();
-      "wrburst":    test_wrburst();
-      "stalls":     test_stalls();
-      "regs":       test_regs();
-      "resets":     test_resets();
-      "snapshot":   test_snapshot();
-      "lead":       test_lead();
-      "clear":      test_clear();
-      // any other case of tests/cases runs as a plain workload
-      default:      test_workload(test_name);
-    endcase
-    finish_run();
+    test_chosen = 1;
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "freeze") begin
+      test_freeze();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "wrburst") begin
+      test_wrburst();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "stalls") begin
+      test_stalls();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "regs") begin
+      test_regs();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "snapshot") begin
+      test_snapshot();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "lead") begin
+      test_lead();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_chosen);
+    if (test_name == "clear") begin
+      test_clear();
+      finish_run();
+    end
+  end
+
+  // any other name is a case of tests/cases, run as a plain workload
+  initial begin
+    wait (test_chosen);
+    if (!named_test(test_name)) begin
+      test_workload(test_name);
+      finish_run();
+    end
   end
 
 endmodule

@@ -103,6 +103,28 @@ package aec_tb_pkg;
   localparam int BURST_CYCLES = 45000;
   localparam int MEASURED_HOP = 33;
 
+  // a core reset or a clear, and READY's way to its interrupt
+  localparam int CLEAR_CYCLES = 10752;
+  localparam int READY_DELAY_CYCLES = 12;
+  localparam int READY_SETTLE_PCLK = 20;
+
+  // reads and writes of u_spec in one burst: each of its 512 words twice
+  localparam int SPECTRA_ACCESSES = 1024;
+
+  // SRAM accesses, counted at the pins of the kit's cells by the bound monitors
+  localparam int SRAM_CELLS = 14;
+  int monitors_bound = 0;
+  int spectra_reads = 0;
+  int spectra_writes = 0;
+  int idle_enables = 0;
+
+  function automatic bit is_spectra_memory(string path);
+    for (int i = 0; i + 6 <= path.len(); i++)
+      if (path.substr(i, i + 5) == "u_spec")
+        return 1;
+    return 0;
+  endfunction
+
   // a 0x prefix forces hexadecimal; -1 marks text that is not a number
   function automatic longint parse_number(string text, bit hex_default);
     longint value = 0;
