@@ -15,10 +15,26 @@ kit_resistances $platform/lef/sg13g2_tech.lef
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
+# The slow corner carries 12% more capacitance than the kit's nominal rules give, as the
+# sign-off extraction has it; without it the SRAM leads read up to 0.033 ns off sign-off's.
 proc extract {spef} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $spef
+  write_spef $spef.nominal
+  set input [open $spef.nominal]
+  set output [open $spef w]
+  set scaled 0
+  while {[gets $input line] >= 0} {
+    if {$line eq "*C_UNIT 1 PF"} {
+      set line "*C_UNIT 1.12 PF"
+      incr scaled
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  if {$scaled != 1} { error "$spef: no capacitance unit to scale" }
+  file delete $spef.nominal
   read_spef $spef
 }
 
