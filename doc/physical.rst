@@ -101,9 +101,20 @@ about three quarters of the channel's Metal5 tracks stay free for signals,
 against the 60% that the plan requires.
 
 Supply enters only at four taps per rail at ``x = W (2i + 1) / 8`` on the
-centre line. A VDD TopMetal1 strap is centred on each tap and the VSS strap
-of its pair lies 15 um east. The sign-off configuration feeds the static
-drop analysis at exactly these points (``power.sources``).
+centre line. Each VDD tap lies on the east edge of a 10 um TopMetal1 strap
+(905.84 to 915.84 um for the first tap), and each VSS tap 15 um further
+east on the east edge of the VSS strap of its pair. The chip's TopMetal2
+lands on the square of the strap at the tap's height. The sign-off
+configuration feeds the static drop analysis at exactly these points
+(``power.sources``).
+
+The plan was to centre each VDD strap on its tap. The grid script counts
+its offset to the strap's west edge plus half a width, and the grid tool
+takes an offset to the strap's centre line, so the straps end at the taps
+instead. A layout built with the offset corrected came out with a register
+spread of 0.340 ns and three SRAMs outside the clock lead window (flow
+extraction), against 0.211 ns and none for the layout as it stands, so the
+grid was left as it is for this release.
 
 Scan
 ----

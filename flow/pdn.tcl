@@ -12,7 +12,8 @@ set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 
 # The supply taps sit at x = W(2i+1)/8 on the centre line. TopMetal1 straps repeat every W/48,
-# so a VDD strap is centred on each tap and its VSS twin lies one width and one space east.
+# so each VDD strap has its east edge on a tap and its VSS twin lies one width and one space
+# east. The offset counts to a strap's centre line.
 set top_width 10.0
 set top_space 5.0
 set top_pitch [expr {$die_width / 48.0}]
