@@ -229,10 +229,10 @@ against the requirements alone.
      - The read budget leaves out clock OCV where an SRAM and its capture
        registers split at the root.
      - medium
-     - None yet; the lead is nominal, and sign-off times the read with 5%
-       OCV.
-     - sign-off setup slack (+0.316 ns); *open*: a derated budget in the
-       document
+     - The physical design document derates the read budget for OCV below
+       the root (0.24 ns), which leaves 0.66 ns at the lower edge of the
+       lead window.
+     - sign-off setup slack with 5% OCV, every mode at the slow corner
    * - C3
      - No clock slew check; delay cells drive subtrees; the north run has
        no repeater.

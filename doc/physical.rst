@@ -137,6 +137,14 @@ flop, so each SRAM clock pin is clocked 0.2 to 0.4 ns ahead of its own
 registers. These are the registers that drive its address, data and control
 inputs (BIST inputs aside) and those that capture its read data.
 
+Clock OCV is not in that sum. An SRAM's leaf and the leaves of its
+registers part at the root, about 0.34 ns after the clock port, and reach
+their sinks at up to 2.78 ns at the slow corner (run record of the clock
+ECO on sign-off's extraction), so 5% OCV on both sides takes up to 0.24 ns
+of the read's margin. At the lower edge of the lead window
+``0.70 + 0.20 - 0.24 = 0.66 ns`` then remain for the wire to the capture
+flop. Sign-off times the read with this OCV applied.
+
 The tree has three parts, each built by a script that finds its objects by
 query (``flow/clock_trunk.tcl``, ``flow/cts_post.tcl``,
 ``flow/clock_eco.tcl``).
