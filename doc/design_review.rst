@@ -192,9 +192,9 @@ Second review
      - After ``rst_n`` or a clear both streams restart at position 0 and
        both sources must restart from the same sample time; READY and its
        interrupt tell software.
-     - bench run ``test=resets`` (core reset in mid-traffic, both streams
-       restarted aligned); a reset with the beams leading by many frames is
-       *open*
+     - bench runs ``test=resets`` (core reset in mid-traffic, both streams
+       restarted aligned) and ``test=lead`` (``rst_n`` alone with the beams
+       100 frames ahead, then both sources restarted together)
    * - R4
      - ``presetn`` asserted at the core's capture edge gives a mixed
        configuration that the core takes as complete.

@@ -155,29 +155,29 @@ derates.
      - SRAM clock pins
      - Skew over every sink
    * - ``clk``, slow
-     - 1.774 to 2.298 ns (2.158)
-     - 1.774 to 1.992 ns
-     - 0.524 ns
+     - 2.358 to 2.787 ns (2.671)
+     - 2.358 to 2.424 ns
+     - 0.429 ns
    * - ``clk``, typical
-     - 1.123 to 1.482 ns (1.384)
-     - 1.123 to 1.267 ns
-     - 0.359 ns
+     - 1.521 to 1.820 ns (1.738)
+     - 1.521 to 1.589 ns
+     - 0.299 ns
    * - ``clk``, fast
-     - 0.756 to 1.012 ns (0.941)
-     - 0.756 to 0.861 ns
-     - 0.257 ns
+     - 1.040 to 1.264 ns (1.202)
+     - 1.040 to 1.111 ns
+     - 0.225 ns
    * - ``pclk``, slow
-     - 1.023 to 1.050 ns (1.031)
+     - 0.842 to 0.946 ns (0.917)
      -
-     - 0.027 ns
+     - 0.104 ns
    * - ``pclk``, typical
-     - 0.657 to 0.671 ns (0.666)
+     - 0.542 to 0.608 ns (0.599)
      -
-     - 0.014 ns
+     - 0.065 ns
    * - ``pclk``, fast
-     - 0.448 to 0.463 ns (0.459)
+     - 0.373 to 0.423 ns (0.418)
      -
-     - 0.015 ns
+     - 0.051 ns
 
 Port budgets
 ------------
@@ -200,28 +200,28 @@ routed block, setup at the slow corner and hold at the fast corner.
    * - Beams (``beam_*``)
      - north
      - 4.9 ns on ``clk``
-     - +1.749 ns
-     - +0.110 ns
+     - +1.655 ns
+     - +0.109 ns
    * - Reference (``ref_*``)
      - south
      - 4.3 ns on ``clk``
-     - +3.813 ns
-     - +0.136 ns
+     - +3.522 ns
+     - +0.132 ns
    * - Output (``out_*``)
      - south
      - 4.9 ns on ``clk``
-     - +1.711 ns
-     - +0.055 ns
+     - +1.751 ns
+     - +0.165 ns
    * - APB, ``irq``
      - west
      - 10 ns on ``pclk``
-     - +4.569 ns
-     - +0.133 ns
+     - +4.216 ns
+     - +0.148 ns
    * - Scan ports
      - west
      - 4.34 ns (func), 16 ns (test)
-     - +2.380 ns
-     - +0.080 ns
+     - +2.142 ns (``scan_in``)
+     - +0.094 ns (``scan_in``)
 
 Resets
 ------
@@ -290,26 +290,23 @@ Power
      - Power
      - Source
    * - Conference burst, slow, extracted
-     - 31.73 mW
+     - 37.37 mW
      - ``make power-compare``
    * - Virus burst, slow, extracted
-     - 36.67 mW
+     - 42.09 mW
      - ``make power-compare``
    * - Memory clear, slow, extracted
-     - 11.22 mW
+     - 13.47 mW
      - ``make power-compare``
    * - Virus burst, typical, extracted
-     - 44.51 mW
+     - 51.33 mW
      - ``make views`` (``reports/ir.rpt``)
-   * - Virus burst, typical, sign-off's own simulation
-     - 51.15 mW
-     - the first full sign-off run
 
-The static drop at the virus power at the typical corner, fed at the four
-taps alone, is 6.44 mV on VDD and 6.37 mV on VSS. At 1.25 times that power it
-is 8.06 mV on VDD and 7.97 mV on VSS, that is 34% and 33% of the block's
-24 mV. The largest drop lies in the channel between the second and third
-taps, near x = 3,860 um, where the logic is densest. These figures rest on
+The static drop at the virus power at the typical corner (51.33 mW), fed
+at the four taps alone, is 6.96 mV on both VDD and VSS. At 1.25 times that
+power it is 8.70 mV on each rail, that is 36% of the block's 24 mV. The
+largest drop lies in the channel between the second and third taps, near
+x = 3,749 um and y = 470 um, where the lane's logic is densest. These figures rest on
 one simulated burst and its net activity.
 
 Timing models
@@ -348,11 +345,14 @@ Sources of the figures
      - Run
    * - Outline, taps, budgets, resets, test modes
      - the specification and the locked limits
-   * - Pins, supply pin squares, clocks, port slacks, models, IR drop
-     - ``make views`` on ``build/flow``, database built at commit 2e4b39b
-       (the layout of the first full sign-off run), views of commit e0a4c04
-       with the views scripts added (``runs/2026-12-24-views.rst``)
+   * - Pins, supply pin squares, clocks, port slacks, IR drop, typical power
+     - ``make views`` on the build of the release run, commit 2358c49
+       (``runs/2026-12-24-release.rst``)
+   * - Timing models against the layout, SPEF against sign-off's
+     - ``make views`` on the layout of commit 2e4b39b
+       (``runs/2026-12-24-views.rst``); not repeated on the release build
    * - Chains
-     - ``make check-floorplan`` on the placed database of the same build
+     - ``make check-floorplan`` in the release run
    * - Conference, virus and clear power
-     - ``make power-compare`` on the final netlist of the same build
+     - ``make power-compare`` in the release run, on sign-off's slow-corner
+       SPEF
