@@ -175,11 +175,13 @@ leaf that is early on the latest one gets delay cells after its buffer, and
 every leaf buffer is sized for the rest. Both cells of each SRAM's leaf are
 sized so that the midpoint of its own registers falls 0.3 ns after its pin.
 The ports are then timed against the built tree, and setup and hold are
-repaired with a hold margin of 0.1 ns.
+repaired with a hold margin of 0.16 ns, since the clock ECO still moves
+leaves after that repair.
 
 Placement estimates of the clock wires differ from the extracted layout by
 up to 0.1 ns a leaf, which is half the lead window. A clock ECO on the routed
-database therefore extracts the layout, sizes the register leaves again for
+database therefore extracts the layout with the kit's resistances and the slow corner's
+capacitance, sizes the register leaves again for
 the time that every leaf comes nearest to, sizes each SRAM's two cells
 again, legalizes the resized cells with every other cell locked and routes
 their nets again. It repeats this up to three times, until no cell changes.
@@ -189,16 +191,17 @@ their nets again. It repeats this up to three times, until no cell changes.
 
    * - Figure (slow corner)
      - Value
-   * - Register spread after the clock ECO (flow extraction)
-     - 0.186 ns (2.378 to 2.564 ns)
-   * - SRAM own registers behind the clock pin (flow extraction)
-     - 0.244 to 0.379 ns, every SRAM
+   * - Register spread after the clock ECO (ECO's own extraction)
+     - 0.230 ns (2.556 to 2.787 ns)
+   * - clk insertion delay and skew over every sink (sign-off extraction)
+     - 2.784 ns and 0.422 ns; at the fast corner 1.265 ns and 0.222 ns
+   * - SRAM own registers behind the clock pin (sign-off extraction)
+     - 0.204 to 0.382 ns, every SRAM
    * - Worst setup and hold, every mode and corner (sign-off extraction)
-     - +0.316 ns, +0.014 ns
+     - +0.337 ns, +0.051 ns
 
-The figures come from the build recorded in the clock trunk run record. The
-skew and insertion delay over every sink on sign-off's extraction have not
-been measured on that build. The clock gates' own clock pins are inner nodes
+The figures come from the release run (commit 2358c49). The clock gates'
+own clock pins are inner nodes
 of the tree at the root and are not counted as sinks.
 
 Routing
