@@ -224,7 +224,7 @@ against the requirements alone.
      - high
      - Hold repaired with 0.16 ns; the ECO runs before sign-off timing.
      - sign-off slack on the ECO database, every mode at both corners
-       (hold +0.014 ns, commit fb73f8b)
+       (hold +0.051 ns, release run of commit 2358c49)
    * - C2
      - The read budget leaves out clock OCV where an SRAM and its capture
        registers split at the root.
@@ -238,13 +238,14 @@ against the requirements alone.
        no repeater.
      - medium
      - The north run is 731 um by design; slew is limited by Liberty.
-     - sign-off electrical (passed, commit fb73f8b)
+     - sign-off electrical (passed, release run of commit 2358c49)
    * - C4
      - The ECO's legalization and partial routing can leave shorts or
        antenna faults, and its loop may stop unsettled.
      - medium
      - Fillers removed and placed again, antennas checked each round.
-     - sign-off routing, antenna and DRC (*open* on the trunk build)
+     - sign-off routing, antenna and DRC (passed, release run of commit
+       2358c49)
    * - C5
      - Hold on scan paths across trunks in shift mode.
      - medium

@@ -322,11 +322,12 @@ draws gave these results (``--only design,bench,coverage,mutants``):
      - 97.4% (1,061 of 1,089)
      - 90%
    * - bench time, twelve runs
-     - 49 s
+     - 49 s (44 s in the release run)
      - 40 s
 
 The bench time is over the 40 s that sign-off asks for, which it reports as
-a note and which slows the gate simulation and mutant checks.
+a note and which slows the gate simulation and mutant checks. The release
+run of commit 2358c49 gave the same mutant and coverage figures.
 
 Mutant 11 (the snapshot guard one cycle shorter) is caught by
 ``+test=snapshot``, which judges each hop to the ``clk`` cycle of the
