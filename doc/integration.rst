@@ -301,6 +301,10 @@ Power
    * - Virus burst, typical, extracted
      - 51.33 mW
      - ``make views`` (``reports/ir.rpt``)
+   * - Virus burst, typical, sign-off's own simulation and extraction
+     - 58.02 mW
+     - the release run (sign-off's ``power`` check); its static drop is
+       0.42% on VDD and 0.62% on VSS
 
 The static drop at the virus power at the typical corner (51.33 mW), fed
 at the four taps alone, is 6.96 mV on both VDD and VSS. At 1.25 times that
