@@ -143,6 +143,10 @@ IR report (typical corner)::
 Not run
 -------
 
+The first three items below ran later on the same build
+(``runs/2026-12-24-release-bars.rst``); the list gives the state of this
+run.
+
 * ``signoff run signoff/aec.toml --release``. The release run needs
   another whole run of the sign-off command, which did not fit in the time
   left after this one.
