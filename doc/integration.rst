@@ -65,8 +65,20 @@ register for inputs, minus it for outputs, taken late or early as the check
 uses it. It is therefore written for each corner. Timed with it, inputs
 give the same slacks as with the committed SDC, and outputs 38 to 73 ps less,
 since a number carries no credit for the clock path shared with the
-reference register. ``scan_out`` in shift reads up to 0.98 ns more with the
-written SDC, for a reason not yet found (``runs/2026-12-24-views.rst``).
+reference register.
+
+One bound reads looser with the written SDC. In shift, a ``scan_out`` port
+carries an output delay against ``pclk`` as well as against ``clk``, and a
+path launched on ``clk`` to it is judged by the bound between the
+asynchronous clocks, ``set_max_delay -ignore_clock_latency``. That bound
+leaves clock latency out, so the reference register's ``pclk`` arrival,
+which the written number has taken off the budget, is not added back: the
+required time is 0.870 ns later at the slow corner than with the committed
+SDC (24.870 against 24.000 ns on ``scan_out[2]``,
+``runs/2026-12-24-release-bars.rst``; 0.98 ns on the earlier layout of
+``runs/2026-12-24-views.rst``). The path has over 20 ns of slack either way.
+At chip level, time scan outputs against the tester's capture of their own
+chain's clock, not by this bound.
 
 Outline and pins
 ----------------
@@ -132,7 +144,11 @@ The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline.
 TopMetal2 is left to the chip. The chip may route TopMetal2 over the block
 and must not place vias onto TopMetal1 other than at the pin squares.
 Density rules belong to the chip and are checked after its fill, with the
-block in place. The block's sign-off does not check them.
+block in place. The block's sign-off does not check them. Sign-off checks
+the kit's main DRC rules; of the kit's extra rules, two groups (179
+front-end rules, and the latch-up rules LU.c and LU.c1) have not been
+checked on this layout, and every other group found no marker
+(``runs/2026-12-24-release-bars.rst``).
 
 The static drop inside the block is held to 24 mV per rail at 1.25 times the
 virus power (2% of 1.2 V). The chip's own drop to the taps adds to it, so
@@ -320,18 +336,24 @@ Each model holds one cell, ``aec``, with setup and hold of every input
 against ``clk`` or ``pclk``, clock-to-output of every output, the pin loads
 and the limits. It is written in func mode, without the driving cells of the
 constraints, from the extracted layout at its corner. Measured against the
-same arcs timed on the layout, at zero slew on the ports:
+same arcs timed on the layout, at zero slew on the ports, on the views of the
+release build (``runs/2026-12-24-release-bars.rst``):
 
-* setup and hold agree once the clock uncertainty is taken off (0.33 ns and
-  0.6 ns setup, 0.05 ns hold), since the model leaves uncertainty to the chip;
+* setup and hold of the inputs agree once the clock uncertainty is taken
+  off (0.33 ns and 0.6 ns setup, 0.05 ns hold), which the model leaves to
+  the chip, to within the 5% derates that the model also leaves out: after
+  the uncertainty, the model asks up to 0.105 ns less setup
+  (``apb_wdata``, slow) and up to 0.068 ns less hold (``beam_valid``, slow)
+  than the layout;
 * registered outputs (``beam_ready``, ``out_data``, ``out_valid``) come out
-  0.07 to 0.41 ns early on the late side and up to 0.14 ns late on the early
-  side. For ``beam_ready`` and ``out_data`` that is the 5% derate of the
-  clock and data paths, which the model leaves out; ``out_valid`` misses
-  more (0.41 ns at the slow corner);
+  0.13 to 0.57 ns early on the late side and up to 0.09 ns late on the early
+  side. For ``beam_ready`` and ``out_data`` (0.32 to 0.35 ns at the slow
+  corner) that is about the derate of the clock and data paths;
+  ``out_valid`` misses more (0.57 ns at the slow corner);
 * ``apb_rdata`` is decoded from the registered address and ends in a long
-  wire from its port buffer; its late clock-to-output in the model is 1.08 ns
-  short of the layout's at the slow corner (0.43 ns at fast).
+  wire from its port buffer; its late clock-to-output in the model is 1.11 ns
+  short of the layout's at the slow corner (0.43 ns at fast), and its early
+  one 0.72 ns earlier.
 
 The chip must therefore add its own uncertainty and OCV on the block's arcs,
 and take ``apb_rdata`` from flat timing with the netlist and SPEF. The models
@@ -352,7 +374,10 @@ Sources of the figures
    * - Pins, supply pin squares, clocks, port slacks, IR drop, typical power
      - ``make views`` on the build of the release run, commit 2358c49
        (``runs/2026-12-24-release.rst``)
-   * - Timing models against the layout, SPEF against sign-off's
+   * - Timing models against the layout
+     - the views of the release build, compared once
+       (``runs/2026-12-24-release-bars.rst``)
+   * - SPEF against sign-off's
      - ``make views`` on the layout of commit 2e4b39b
        (``runs/2026-12-24-views.rst``); not repeated on the release build
    * - Chains
