@@ -82,8 +82,8 @@ committed), on the release build's ``6_final.def`` and ``6_final.gds``::
     signoff run build/drcx/aec.toml -D flow=/var/cache/aec-release/flow --only drc --out build/drcx/out4 -j 8
 
 It started at 01:06 and prepared the layout for 44 minutes; the kit's
-groups then ran four at a time on one thread each. State at 04:25, when the
-run was left to be stopped with the session:
+groups then ran four at a time on one thread each. State at 04:25, after
+which the run was stopped unfinished:
 
 =========== ========================================== ========== =========
 Group       Rules                                      Time       Markers
