@@ -234,6 +234,26 @@ sram-activity: $(PLACED)
 	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|^BENCH ERROR' $$log || { tail -5 $$log; echo "sram-activity: $$view FAIL"; exit 1; }; \
 	done
 
+# stalls of the pass unit in every run of the bench, on the RTL; the step pass must never stall
+.PHONY: engine-stalls
+ENGINE_STALLS = $(CHECKS)/engine-stalls
+ENGINE_STALLS_RUNS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+ENGINE_STALLS_ARGS ?=
+engine-stalls:
+	@mkdir -p $(ENGINE_STALLS)
+	printf '%s\n' $(RTL_FILES) $(SIM_MODELS) $(BENCH_FILES) tests/engine_stall_probe.sv > $(ENGINE_STALLS)/rtl.f
+	@failed=0; \
+	for run in $(ENGINE_STALLS_RUNS); do \
+	  log=$(ENGINE_STALLS)/$${run#+test=}.log; \
+	  $(call SIM_RUN,aec_tb,$(ENGINE_STALLS)/rtl.f) $$run $(ENGINE_STALLS_ARGS) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|^BENCH ERROR' $$log || { tail -5 $$log; echo "engine-stalls: $$run bench FAIL"; exit 1; }; \
+	  line=$$(grep '^engine stalls \(PASS\|FAIL\)' $$log) || { echo "engine-stalls: $$run gave no verdict"; exit 1; }; \
+	  echo "$$run: output $$(grep -o 'pass 5 busy [0-9]* cycles, stalled [0-9]*' $$log); closest lane access $$(sed -n 's/.*memory \([0-9-]*\) cycles away/\1/p' $$log) cycles; $$line"; \
+	  case "$$line" in *PASS*) ;; *) failed=1;; esac; \
+	done; \
+	test $$failed = 0 || { echo "engine-stalls FAIL"; exit 1; }; \
+	echo "engine-stalls PASS"
+
 # insertion delay and skew of both clocks, every mode at both corners
 CLOCK_DB ?= $(BUILD)/4_cts.odb
 clock-check:

@@ -355,10 +355,76 @@ modules are 19, 21, 28 and 29.
      - ``pass_channel`` loaded in TASK_WAIT instead of TASK_LAUNCH
      - reasoning, below
 
-The survivors of the control draw are 96 (``operand_load`` of the
-butterfly stuck at 1), 99 and 106 (a stall condition of the reciprocal and
-of the step unit stuck at 0) and 102 (a term of ``engine_tail`` in
-``aec_seq`` stuck at 0). They are not yet answered.
+The survivors of the control draw are 96, 99, 102 and 106. None of them
+changes an output or an SRAM pin in any reachable state, for the reasons
+below, so no test at the ports can catch them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Answer
+   * - 96
+     - ``operand_load`` of the butterfly stuck at 1
+     - reasoning, below
+   * - 99
+     - the reciprocal's quotient registers advance in a stalled cycle
+     - ``make engine-stalls`` and reasoning, below
+   * - 102
+     - the start and FFT terms of ``engine_tail`` in ``aec_seq`` stuck at 0
+     - reasoning, below
+   * - 106
+     - the step unit's ``length_aligned`` advances in a stalled cycle
+     - ``make engine-stalls`` and reasoning, below
+
+* Mutant 96 loads the operand stage of the butterfly in every advancing
+  cycle. Each extra load has ``operand_direct`` low, so it never writes the
+  twiddled terms; two cycles later it writes the sum register, which only
+  the rounding stage reads. With late operands only (forward transforms and
+  the first two passes of the inverse), the true loads in phases 7, 0, 1
+  and 2 write the sum register at the end of phases 1 to 4, and the
+  rounding reads it in phases 2 to 5. The extra loads in phases 3 to 6
+  write it at the end of phases 5, 6, 7 and 0, and the true write at the
+  end of phase 1 replaces it before the next read. In the later passes of
+  the inverse transform the extra loads fall in phases 7 to 2 and would
+  write the sum register at the end of phases 1 to 4, where the butterfly
+  sum writes it in the same cycle and takes precedence. The first frame of
+  such a pass still has true late operands, so no frame is left without a
+  write. The result register, which alone leaves the butterfly, is
+  therefore the same in every cycle.
+* Mutant 102 drops ``engine_launch``, ``fft_start``, ``pass_start`` and
+  ``fft_busy`` from the condition that reloads the engine clock's tail
+  count. ``TASK_LAUNCH`` and ``pass_busy`` still reload it, so the tail
+  still covers the pass unit's write pipeline after ``pass_done``. After a
+  transform the count has run out, so the engine clock stops in the cycle
+  after ``fft_busy`` falls. The transform issues its last read and its last
+  write while ``fft_busy`` is high, so nothing is lost; its ``done`` flag
+  stays high while the clock is stopped. The sequencer reads ``fft_done``
+  only in ``TASK_RUN`` of a transform command, and every command passes
+  through ``TASK_LAUNCH``, whose clock edge clears the flag first. The
+  mutant saves clock power and changes no function.
+* Mutants 99 and 106 let a register of the step unit advance in a cycle in
+  which the pass unit stalls (an engine access to a work memory that a lane
+  uses in the same cycle, see the specification, Schedule). Both registers
+  are pipeline stages that every advancing cycle overwrites: the
+  reciprocal's four stages and ``length_aligned`` are replaced within eight
+  cycles, and every step and suppression pass follows a forward transform
+  of over 1,280 cycles in which the pass unit makes no access and advances
+  in every cycle. A mutant therefore differs at an output only if the step
+  and suppression pass itself stalls. The lanes use the work memories only
+  in their filter, convert and subtract passes. In the schedule the step
+  pass of ``P(c)`` waits for ``U(c-1)``, so it meets ``K(c-1)``, which uses
+  the other memory, and the subtracts follow every engine chain; the
+  filters, which run back to back from the start of the burst, meet the step
+  passes only on the other memory. ``make engine-stalls`` binds a probe to
+  the RTL in every one of the twelve runs, counts the stalled cycles of each
+  pass and fails where a step pass stalls. It found none: the output pass
+  stalls (36 to 164 cycles a run), the step pass never, and the closest
+  lane access to a step pass's memory lies 147 cycles from the pass. With
+  ``+stall_probe_pass=5`` the probe judges the output pass and fails, as it
+  should. The check rests on the twelve runs and on the reasoning above,
+  not on a proof.
 
 Mutants 19, 21 and 29 change no output and no SRAM pin:
 
