@@ -401,6 +401,23 @@ views: $(FINAL) $(VIEWS_ACTIVITY)/virus.sim.log
 	  --database-commit $(VIEWS_DATABASE_COMMIT) --commit $(VIEWS_COMMIT) --copied aec.gds aec.v
 	@grep -h 'worst setup slack\|worst hold slack' $(VIEWS)/reports/timing_func_*.rpt
 
+# a few ports' arcs read from each timing model against the same arcs timed on the layout, with the
+# constraints that the model was written from
+.PHONY: views-compare
+VIEWS_COMPARE_PORTS = beam_valid beam_data[0] apb_wdata[0] beam_ready out_data[0] out_valid apb_rdata[0]
+views-compare:
+	@test -f $(VIEWS)/MANIFEST || { echo "views-compare: no views in $(VIEWS); run make views"; exit 1; }
+	@for corner in $(VIEWS_CORNERS); do \
+	  case $$corner in slow) libs="$(VIEWS_LIBS_slow)";; typ) libs="$(VIEWS_LIBS_typ)";; fast) libs="$(VIEWS_LIBS_fast)";; esac; \
+	  $(VIEWS_ENV) VIEWS_CORNER=$$corner VIEWS_LIBS="$$libs" VIEWS_SPEF=$(VIEWS)/spef/aec_$$corner.spef \
+	    VIEWS_SDC=$(VIEWS_WORK)/model_$$corner.sdc VIEWS_PORTS="$(VIEWS_COMPARE_PORTS)" \
+	    $(PNR_RUN) scripts/views/compare_model.tcl > $(VIEWS_WORK)/compare_$$corner.log 2>&1 || { tail -20 $(VIEWS_WORK)/compare_$$corner.log; exit 1; }; \
+	done
+	grep -h '^layout' $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_WORK)/compare_$(corner).log) > $(VIEWS_WORK)/compare_layout.log
+	test $$(wc -l < $(VIEWS_WORK)/compare_layout.log) -eq $$(( $(words $(VIEWS_COMPARE_PORTS)) * $(words $(VIEWS_CORNERS)) ))
+	python3 scripts/views/compare_model.py $(VIEWS)/aec_CORNER.lib $(VIEWS_WORK)/compare_layout.log > $(VIEWS_WORK)/model_compare.txt
+	@cat $(VIEWS_WORK)/model_compare.txt
+
 clean:
 	rm -rf $(BUILD) build/signoff-early
 

@@ -335,31 +335,29 @@ Timing models
 Each model holds one cell, ``aec``, with setup and hold of every input
 against ``clk`` or ``pclk``, clock-to-output of every output, the pin loads
 and the limits. It is written in func mode, without the driving cells of the
-constraints, from the extracted layout at its corner. Measured against the
-same arcs timed on the layout, at zero slew on the ports, on the views of the
-release build (``runs/2026-12-24-release-bars.rst``):
+constraints, from the extracted layout at its corner. The table of an output
+counts the port's own wire as the pin's capacitance (0.299 pF on
+``apb_rdata[0]``, which ends in a long wire from its port buffer), and the
+timer adds the chip's load to it. ``make views-compare`` reads seven ports'
+arcs from each model, at zero slew on the clock port and 0.01 pF of load,
+and times the same arcs on the layout with the constraints that the model
+was written from. On the views of the release build
+(``runs/2026-12-25-after-release.rst``):
 
-* setup and hold of the inputs agree once the clock uncertainty is taken
-  off (0.33 ns and 0.6 ns setup, 0.05 ns hold), which the model leaves to
-  the chip, to within the 5% derates that the model also leaves out: after
-  the uncertainty, the model asks up to 0.105 ns less setup
-  (``apb_wdata``, slow) and up to 0.068 ns less hold (``beam_valid``, slow)
-  than the layout;
-* registered outputs (``beam_ready``, ``out_data``, ``out_valid``) come out
-  0.13 to 0.57 ns early on the late side and up to 0.09 ns late on the early
-  side. For ``beam_ready`` and ``out_data`` (0.32 to 0.35 ns at the slow
-  corner) that is about the derate of the clock and data paths;
-  ``out_valid`` misses more (0.57 ns at the slow corner);
-* ``apb_rdata`` is decoded from the registered address and ends in a long
-  wire from its port buffer; its late clock-to-output in the model is 1.11 ns
-  short of the layout's at the slow corner (0.43 ns at fast), and its early
-  one 0.72 ns earlier.
+* setup and hold of every input equal the layout's less the clock
+  uncertainty (0.33 ns and 0.6 ns setup, 0.05 ns hold), to 1 ps. The model
+  leaves the uncertainty to the chip and keeps the 5% derates in these
+  constraints;
+* the clock-to-output arcs leave the 5% derates out. At the slow corner the
+  late arcs come out 0.196 to 0.244 ns earlier than the layout's and the
+  early arcs 0.128 to 0.198 ns later (0.085 to 0.094 ns either way at the
+  fast corner). Timed without derates, the two agree to 3 ps.
 
-The chip must therefore add its own uncertainty and OCV on the block's arcs,
-and take ``apb_rdata`` from flat timing with the netlist and SPEF. The models
-leave out the test modes, paths inside the block, the internal crossings and
-resets (bounded inside the block), and power. Exceptions with ``-through``
-or ``-to`` are not carried into a model.
+The chip must therefore add its own uncertainty on the block's inputs and
+its OCV on the block's clock-to-output arcs. The models leave out the test
+modes, paths inside the block, the internal crossings and resets (bounded
+inside the block), and power. Exceptions with ``-through`` or ``-to`` are
+not carried into a model.
 
 Sources of the figures
 ----------------------
@@ -375,8 +373,8 @@ Sources of the figures
      - ``make views`` on the build of the release run, commit 2358c49
        (``runs/2026-12-24-release.rst``)
    * - Timing models against the layout
-     - the views of the release build, compared once
-       (``runs/2026-12-24-release-bars.rst``)
+     - ``make views-compare`` on the views of the release build
+       (``runs/2026-12-25-after-release.rst``)
    * - SPEF against sign-off's
      - ``make views`` on the layout of commit 2e4b39b
        (``runs/2026-12-24-views.rst``); not repeated on the release build

@@ -13,6 +13,8 @@ def tables(lib, port):
                  for name, second in re.findall(r"lu_table_template\((\w+)\) \{[^}]*?index_1\(\"[^\"]*\"\);\s*(?:index_2\(\"([^\"]*)\"\);)?", text)}
     start = text.index(f'pin("{port}")')
     body = text[start:text.index("\n    }\n", start)]
+    # the timer adds the output pin's own capacitance to the load
+    load = LOAD_PF + float(re.search(r"capacitance : ([0-9.]+);", body)[1])
     found = {}
     for group in re.split(r"timing\(\) \{", body)[1:]:
         kind = re.search(r"timing_type : (\w+);", group)[1]
@@ -23,7 +25,7 @@ def tables(lib, port):
             loads = templates.get(template)
             if kind.startswith("rising_edge") and loads:
                 slope = (row[1] - row[0]) / (loads[1] - loads[0])
-                found[(kind, name)] = row[0] + slope * (LOAD_PF - loads[0])
+                found[(kind, name)] = row[0] + slope * (load - loads[0])
             else:
                 found[(kind, name)] = row[0]
     return found
