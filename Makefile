@@ -234,6 +234,29 @@ sram-activity: $(PLACED)
 	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL\|^BENCH ERROR' $$log || { tail -5 $$log; echo "sram-activity: $$view FAIL"; exit 1; }; \
 	done
 
+# The kit's extra DRC rules, which sign-off leaves out at this size, in flat mode on tiles of
+# the merged GDS that overlap by more than the rules' reach (20 um), so that the tiles run side
+# by side. Only markers that touch a tile itself are counted; those in its border belong to a
+# neighbour, which sees them with their whole context.
+.PHONY: drc-extra
+DRC_EXTRA = $(CHECKS)/drc-extra
+DRC_EXTRA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc
+DRC_EXTRA_COLUMNS = 8
+DRC_EXTRA_ROWS = 2
+DRC_EXTRA_BORDER_UM = 40
+DRC_EXTRA_JOBS ?= 6
+DRC_EXTRA_SECONDS = 14400
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+drc-extra: $(FINAL)
+	rm -rf $(DRC_EXTRA)
+	mkdir -p $(DRC_EXTRA)
+	$(KLAYOUT_PYTHON) scripts/drc/tiles.py $(BUILD)/6_final.gds $(DRC_EXTRA) $(DRC_EXTRA_COLUMNS) $(DRC_EXTRA_ROWS) $(DRC_EXTRA_BORDER_UM)
+	cut -d' ' -f1 $(DRC_EXTRA)/tiles.txt | xargs -P $(DRC_EXTRA_JOBS) -I{} sh -c 'start=$$(date +%s); \
+	  timeout -s KILL $(DRC_EXTRA_SECONDS) klayout -b -r $(DRC_EXTRA_DECK) -rd input=$(DRC_EXTRA)/{}.gds -rd topcell={} \
+	    -rd report=$(DRC_EXTRA)/{}.lyrdb -rd threads=1 -rd run_mode=flat -rd log=$(DRC_EXTRA)/{}.log -rd no_recommended=false \
+	    > $(DRC_EXTRA)/{}.out 2>&1; echo "{} exit $$? after $$(( $$(date +%s) - start )) s"' | tee $(DRC_EXTRA)/tiles.log
+	$(KLAYOUT_PYTHON) scripts/drc/markers.py $(DRC_EXTRA) | tee $(DRC_EXTRA)/markers.txt
+
 # stalls of the pass unit in every run of the bench, on the RTL; the step pass must never stall
 .PHONY: engine-stalls
 ENGINE_STALLS = $(CHECKS)/engine-stalls

@@ -166,6 +166,13 @@ to 1 ps. Registered outputs come out 0.13 to 0.57 ns early on the late side;
 ``apb_rdata`` is 1.105 ns short at the slow corner, as on the earlier
 layout (1.083 ns). The integration notes carry these figures.
 
+Two faults of this comparison were found afterwards
+(``runs/2026-12-25-after-release.rst``): the script left each output pin's
+own wire out of the load, which made ``apb_rdata`` 1.105 ns short, and the
+layout side was timed with driving cells on the clock ports, which the
+model is written without. The corrected comparison replaces this table in
+the integration notes.
+
 ``scan_out`` against the written SDC
 ------------------------------------
 
