@@ -3,8 +3,8 @@ import sys
 import xml.etree.ElementTree as ElementTree
 
 # markers of each tile's report that touch the tile itself, not its border. The tiles keep
-# only a band of each SRAM's metal along its outline, so a marker inside an SRAM that touches
-# the band's inner edge is a cut of the kit's own layout there.
+# only a band of each SRAM's metal along its outline, so a marker inside an SRAM within the
+# rules' reach (1 um) of the band's inner edge comes from the cut of the kit's own layout there.
 folder = sys.argv[1]
 macros = [tuple(map(float, line.split())) for line in open(f"{folder}/macros.txt")]
 
@@ -13,11 +13,11 @@ def band_cut(xs, ys):
     for x0, y0, x1, y1, band in macros:
         if min(xs) < x0 or max(xs) > x1 or min(ys) < y0 or max(ys) > y1:
             continue
-        margin = 0.01
-        within = (min(xs) > x0 + band + margin and max(xs) < x1 - band - margin
-                  and min(ys) > y0 + band + margin and max(ys) < y1 - band - margin)
-        outside = (max(xs) < x0 + band - margin or min(xs) > x1 - band + margin
-                   or max(ys) < y0 + band - margin or min(ys) > y1 - band + margin)
+        reach = 1.0
+        within = (min(xs) > x0 + band + reach and max(xs) < x1 - band - reach
+                  and min(ys) > y0 + band + reach and max(ys) < y1 - band - reach)
+        outside = (max(xs) < x0 + band - reach or min(xs) > x1 - band + reach
+                   or max(ys) < y0 + band - reach or min(ys) > y1 - band + reach)
         if not within and not outside:
             return True
     return False
