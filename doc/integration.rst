@@ -145,10 +145,11 @@ TopMetal2 is left to the chip. The chip may route TopMetal2 over the block
 and must not place vias onto TopMetal1 other than at the pin squares.
 Density rules belong to the chip and are checked after its fill, with the
 block in place. The block's sign-off does not check them. Sign-off checks
-the kit's main DRC rules; of the kit's extra rules, two groups (179
-front-end rules, and the latch-up rules LU.c and LU.c1) have not been
-checked on this layout, and every other group found no marker
-(``runs/2026-12-24-release-bars.rst``).
+the kit's main DRC rules. The kit's extra rules, which sign-off leaves out
+at this size, were run on the release layout in 16 overlapping tiles
+(``make drc-extra``) and found no marker, the metal that meets the SRAMs'
+pins included (``runs/2026-12-25-after-release.rst``). The SRAMs' own
+layout is the kit's and was not checked with them.
 
 The static drop inside the block is held to 24 mV per rail at 1.25 times the
 virus power (2% of 1.2 V). The chip's own drop to the taps adds to it, so

@@ -72,3 +72,62 @@ nearer than 147 cycles. With ``ENGINE_STALLS_ARGS=+stall_probe_pass=5`` the
 probe judges the output pass instead and fails (``pass 5 stalled in 36
 cycles``, ``+test=stalls``). The reasoning for the four control survivors is
 in the verification document, Mutants.
+
+The kit's extra DRC rules
+-------------------------
+
+Sign-off's own run of the extra rules on the release layout
+(``runs/2026-12-24-release-bars.rst``) left two groups unfinished after
+2 h 35 min, since each group runs flat on one thread. ``make drc-extra``
+(new) runs the kit's extra deck (``sg13g2_maximal.drc``, read from the PDK
+unchanged) in flat mode on 16 tiles of the release GDS, 8 by 2 of 915.84 x
+740.88 um, each clipped with a border of 40 um, twice the reach of the
+longest rules (LU.a and LU.b, 20 um). Seven tiles ran at a time on one
+thread each::
+
+    make drc-extra BUILD=/var/cache/aec-release/flow CHECKS=... DRC_EXTRA_JOBS=7 -o .../6_final.odb
+
+Each SRAM keeps only a 2 um band of its metal along its outline, where the
+routes meet its pins; its front end and the rest of its layout are the
+kit's and are left out, as sign-off treats them. Only markers that touch a
+tile itself count, since those in its border belong to a neighbour, which
+sees them with their whole context. Markers inside an SRAM within 1 um of
+the band's inner edge come from cutting the kit's metal there and are
+listed apart.
+
+Tiling took 11 minutes. The tiles took 829 to 6,759 s each (the four at
+the ends of the strip the longest), at most 2.3 GB each; the whole target
+took 3 h 01 min, with CI running beside it for its first 20 minutes. Result::
+
+    not judged: rule M1.d, 20998 markers on the inner edge of an SRAM's band
+    not judged: rule M2.c, 15092 markers on the inner edge of an SRAM's band
+    not judged: rule M2.c1, 9276 markers on the inner edge of an SRAM's band
+    not judged: rule M2.d, 80 markers on the inner edge of an SRAM's band
+    not judged: rule M3.c, 14788 markers on the inner edge of an SRAM's band
+    not judged: rule M3.c1, 5176 markers on the inner edge of an SRAM's band
+    not judged: rule M3.d, 1240 markers on the inner edge of an SRAM's band
+    not judged: rule M4.c, 11146 markers on the inner edge of an SRAM's band
+    not judged: rule V2.c1, 8 markers on the inner edge of an SRAM's band
+    extra rules: 0 markers in 0 rules, 0 problems
+
+No rule of the extra deck is broken on the block's own layout, the SRAMs'
+pins and the metal that meets them included. The SRAMs' interiors and front
+end are not checked here (the kit's layout).
+
+A first tiling cleared the SRAMs entirely. It gave M2.d (minimum Metal2
+area) markers where a route ends on an SRAM pin, at the SRAMs' edges (for
+example x 1548.38, y 634.06 to 634.77, against the SRAM's edge at
+634.485), because the pin's own metal was gone. The band was added for
+that; on a 60 um window around that place the band removes the marker and
+leaves only markers on its inner edge. The reach of 1 um was set during the
+run, after four V2.c1 markers (Metal2 endcap on Via2) were read 0.045 um
+from the band's cut inside two SRAMs, where the kit's Metal2 had been cut
+away above the via. A run of the deck in its deep mode on
+8 threads over the cleared layout had written nothing after 50 minutes and
+was stopped.
+
+The check was seen to fail on bad inputs: a 40 um tile with a 0.4 x 2 um
+NWell rectangle added in it gave NW.a, NW.d, NW.e and NW.f markers and
+exited 1, while the same rectangle in the tile's border was not counted;
+the window with the SRAM cleared gave the M2.d marker and exited 1; a tile
+whose deck exits without status (a kill) is listed as not checked and fails.
