@@ -182,7 +182,7 @@ equivalence: $(PLACED)
 	@tail -5 $(EQUIV_DIR)/equivalence.log
 
 # What every landing runs, in one make so that every step sees the same sources.
-ci: signoff-checks place equivalence early check-floorplan xcheck scan-shift sram-activity
+ci: signoff-checks place equivalence early check-floorplan xcheck scan-shift sram-activity proofs
 
 # design, bench and mutants checks of the sign-off command
 SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
@@ -276,6 +276,32 @@ engine-stalls:
 	done; \
 	test $$failed = 0 || { echo "engine-stalls FAIL"; exit 1; }; \
 	echo "engine-stalls PASS"
+
+# proofs that a surviving mutant changes no output of its module, with the inputs free under the
+# assumptions that the module's users keep; each harness also runs a mutant that changes an output
+# and must fail
+.PHONY: proofs
+PROOFS = pass_return_shift:pass_return:pass pass_return_stale:pass_return:fail
+PROOF_RTL_pass_return = rtl/aec_pass_return.sv
+PROOF_SECONDS = 1800
+PROOF_DIR = $(CHECKS)/proofs
+proof_field = $(word $(2),$(subst :, ,$(1)))
+proof_run = dir=$(PROOF_DIR)/$(1); mkdir -p $$dir; status=; \
+  cat $(PROOF_RTL_$(2)) > $$dir/design.sv \
+  && patch -s -p1 -o - $$(sed -n 's|^+++ b/||p' tests/formal/$(1).patch) < tests/formal/$(1).patch > $$dir/mutant.sv \
+  && sed -i 's/^module \([a-z0-9_]*\)/module \1_mutant/' $$dir/mutant.sv \
+  && cp tests/formal/$(2)_miter.sv $$dir/miter.sv && cp tests/formal/$(2).sby $$dir/proof.sby \
+  && { (cd $$dir && timeout -s KILL $(PROOF_SECONDS) sby -f proof.sby > sby.log 2>&1) || true; status=$$(cut -d' ' -f1 $$dir/proof/status 2>/dev/null || true); }; \
+  case "$(3):$$status" in \
+    pass:PASS|fail:FAIL) echo "proof $(1): $$status, as expected";; \
+    *) echo "proof $(1): $${status:-no result} where $(3) was expected ($$dir/sby.log)"; failed=1;; \
+  esac;
+proofs:
+	@rm -rf $(PROOF_DIR)
+	@failed=0; \
+	$(foreach proof,$(PROOFS),$(call proof_run,$(call proof_field,$(proof),1),$(call proof_field,$(proof),2),$(call proof_field,$(proof),3))) \
+	test $$failed = 0 || { echo "proofs FAIL"; exit 1; }; \
+	echo "proofs PASS"
 
 # insertion delay and skew of both clocks, every mode at both corners
 CLOCK_DB ?= $(BUILD)/4_cts.odb

@@ -430,10 +430,13 @@ Mutants 19, 21 and 29 change no output and no SRAM pin:
 
 * Mutant 19 makes ``aec_pass_return`` shift its entries when a return
   arrives in the cycle of a take with none waiting, as it does with two
-  waiting. A proof on the module (SymbiYosys,
+  waiting. A proof on the module (``make proofs``, SymbiYosys with
   ``abc pdr``, a miter of the module against its mutant with 4-bit data)
   shows that the output data never differ, under the module's own two
   assertions (no take without data, no overflow), which every run checks.
+  The mutant is made from the RTL by a patch in ``tests/formal``, and the
+  same harness fails on a second patch that leaves the older entry in
+  place on a take.
 * Mutant 21 drops the reset of the read register of the 512x32 wrapper in
   ``u_refm``. That register loads the SRAM output on every edge, so it
   differs only while ``rst_n`` is low and in the first cycle after. Every
