@@ -143,6 +143,13 @@ squares and nowhere else.
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline.
 TopMetal2 is left to the chip. The chip may route TopMetal2 over the block
 and must not place vias onto TopMetal1 other than at the pin squares.
+
+The abstract carries antenna figures for the chip's own antenna check. Every
+input pin that reaches a gate gives its gate area (0.109 to 1.451 um2), and
+every output pin and the 28 inputs that carry a protection diode give their
+diffusion area, with the metal area of each layer of the wire inside the
+block. ``apb_addr[1:0]`` reach no gate. The figures come from the views of
+commit 2358c49.
 Density rules belong to the chip and are checked after its fill, with the
 block in place. The block's sign-off does not check them. Sign-off checks
 the kit's main DRC rules. The kit's extra rules, which sign-off leaves out
