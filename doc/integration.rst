@@ -343,7 +343,12 @@ Timing models
 Each model holds one cell, ``aec``, with setup and hold of every input
 against ``clk`` or ``pclk``, clock-to-output of every output, the pin loads
 and the limits. It is written in func mode, without the driving cells of the
-constraints, from the extracted layout at its corner. The table of an output
+constraints, from the extracted layout at its corner. Each model comes from
+a session that loads only its own corner's libraries and parasitics,
+because with several corners loaded the fast model takes the slow corner's
+clock-to-output and would hide hold misses at the chip (``out_valid``
+comes out at 3.970 ns in the slow model and 1.741 ns in the fast one). The
+table of an output
 counts the port's own wire as the pin's capacitance (0.299 pF on
 ``apb_rdata[0]``, which ends in a long wire from its port buffer), and the
 timer adds the chip's load to it. ``make views-compare`` reads seven ports'
