@@ -281,8 +281,9 @@ engine-stalls:
 # assumptions that the module's users keep; each harness also runs a mutant that changes an output
 # and must fail
 .PHONY: proofs
-PROOFS = pass_return_shift:pass_return:pass pass_return_stale:pass_return:fail
+PROOFS = pass_return_shift:pass_return:pass pass_return_stale:pass_return:fail seq_pass_channel:seq:pass seq_pass_clear:seq:fail
 PROOF_RTL_pass_return = rtl/aec_pass_return.sv
+PROOF_RTL_seq = rtl/aec_seq.sv
 PROOF_SECONDS = 1800
 PROOF_DIR = $(CHECKS)/proofs
 proof_field = $(word $(2),$(subst :, ,$(1)))
@@ -291,7 +292,7 @@ proof_run = dir=$(PROOF_DIR)/$(1); mkdir -p $$dir; status=; \
   && patch -s -p1 -o - $$(sed -n 's|^+++ b/||p' tests/formal/$(1).patch) < tests/formal/$(1).patch > $$dir/mutant.sv \
   && sed -i 's/^module \([a-z0-9_]*\)/module \1_mutant/' $$dir/mutant.sv \
   && cp tests/formal/$(2)_miter.sv $$dir/miter.sv && cp tests/formal/$(2).sby $$dir/proof.sby \
-  && { (cd $$dir && timeout -s KILL $(PROOF_SECONDS) sby -f proof.sby > sby.log 2>&1) || true; status=$$(cut -d' ' -f1 $$dir/proof/status 2>/dev/null || true); }; \
+  && { (cd $$dir && timeout -k 60 $(PROOF_SECONDS) sby -f proof.sby > sby.log 2>&1) || true; status=$$(cut -d' ' -f1 $$dir/proof/status 2>/dev/null || true); }; \
   case "$(3):$$status" in \
     pass:PASS|fail:FAIL) echo "proof $(1): $$status, as expected";; \
     *) echo "proof $(1): $${status:-no result} where $(3) was expected ($$dir/sby.log)"; failed=1;; \

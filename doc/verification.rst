@@ -353,7 +353,7 @@ modules are 19, 21, 28 and 29.
        each burst against 1,024
    * - 29
      - ``pass_channel`` loaded in TASK_WAIT instead of TASK_LAUNCH
-     - reasoning, below
+     - proof on the module, below
 
 The survivors of the control draw are 96, 99, 102 and 106. None of them
 changes an output or an SRAM pin in any reachable state, for the reasons
@@ -445,12 +445,21 @@ Mutants 19, 21 and 29 change no output and no SRAM pin:
   issued reads from reset), and no read is issued in reset or in that
   cycle. A copy of the RTL without the reset in the build folder passed all
   twelve runs from a random start.
-* Mutant 29 changes the state in which ``aec_seq`` loads ``pass_channel``
-  from TASK_LAUNCH to TASK_WAIT. The pass unit reads ``pass_channel`` only
-  at its start, which follows TASK_LAUNCH by one cycle, and TASK_LAUNCH is
-  entered only from TASK_WAIT with the same ``engine_task`` and command.
-  The mutant loads the same value one cycle earlier, and it is unchanged
-  when the pass unit takes it.
+* Mutant 29 turns the test of TASK_LAUNCH into a test of TASK_WAIT in the
+  load of ``pass_channel`` alone. The mutant loads ``pass_channel`` in every
+  TASK_WAIT cycle with a pass command waiting and never in TASK_LAUNCH, so
+  the register can differ from the design's in a TASK_LAUNCH cycle.
+  ``pass_channel`` drives only the pass unit's ``channel``, which the unit
+  copies only in a cycle with ``pass_start`` high (that term also holds the
+  unit's gated clock on), and
+  TASK_LAUNCH follows TASK_WAIT with the same ``engine_channel``. A proof on
+  ``aec_seq`` (``make proofs``, SymbiYosys with ``smtbmc`` and z3, closed by
+  induction at depth 1 in about 20 s) takes every input free after a reset
+  in the first cycle and shows that every other output and every register
+  but ``pass_channel`` are equal in the two copies in every cycle, and
+  ``pass_channel`` in every cycle with ``pass_start`` high. The same
+  harness fails on a second patch that moves ``pass_clear`` to the next
+  phase of the memory clear.
 
 Not checked
 -----------
