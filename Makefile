@@ -181,8 +181,17 @@ equivalence: $(PLACED)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) job.yaml > equivalence.log 2>&1 || { tail -40 equivalence.log; exit 1; }
 	@tail -5 $(EQUIV_DIR)/equivalence.log
 
-# What every landing runs, in one make so that every step sees the same sources.
-ci: signoff-checks place equivalence early check-floorplan xcheck scan-shift sram-activity proofs
+# What every landing runs, in one make so that every step sees the same sources. The proofs
+# need no build and run beside the rest.
+CI_STEPS = signoff-checks place equivalence early check-floorplan xcheck scan-shift sram-activity
+ci:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory proofs > $(CHECKS)/proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory $(CI_STEPS) || status=1; \
+	wait $$proofs || status=1; \
+	cat $(CHECKS)/proofs.log; \
+	exit $$status
 
 # design, bench and mutants checks of the sign-off command
 SIGNOFF_CHECKS = lock,design,bench,coverage,mutants
@@ -279,28 +288,37 @@ engine-stalls:
 
 # proofs that a surviving mutant changes no output of its module, with the inputs free under the
 # assumptions that the module's users keep; each harness also runs a mutant that changes an output
-# and must fail
+# and must fail. The proofs run side by side.
 .PHONY: proofs
-PROOFS = pass_return_shift:pass_return:pass pass_return_stale:pass_return:fail seq_pass_channel:seq:pass seq_pass_clear:seq:fail
+PROOFS = pass_return_shift:pass_return:pass pass_return_stale:pass_return:fail \
+  seq_pass_channel:seq:pass seq_pass_clear:seq:fail \
+  fft_operand_load:fft:pass fft_operand_drop:fft:fail
 PROOF_RTL_pass_return = rtl/aec_pass_return.sv
 PROOF_RTL_seq = rtl/aec_seq.sv
+PROOF_RTL_fft = rtl/aec_fft.sv rtl/aec_fft_butterfly.sv rtl/aec_fft_twiddle.sv
 PROOF_SECONDS = 1800
 PROOF_DIR = $(CHECKS)/proofs
 proof_field = $(word $(2),$(subst :, ,$(1)))
-proof_run = dir=$(PROOF_DIR)/$(1); mkdir -p $$dir; status=; \
+proof_run = ( dir=$(PROOF_DIR)/$(1); mkdir -p $$dir; status=; start=$$(date +%s); \
   cat $(PROOF_RTL_$(2)) > $$dir/design.sv \
   && patch -s -p1 -o - $$(sed -n 's|^+++ b/||p' tests/formal/$(1).patch) < tests/formal/$(1).patch > $$dir/mutant.sv \
   && sed -i 's/^module \([a-z0-9_]*\)/module \1_mutant/' $$dir/mutant.sv \
   && cp tests/formal/$(2)_miter.sv $$dir/miter.sv && cp tests/formal/$(2).sby $$dir/proof.sby \
   && { (cd $$dir && timeout -k 60 $(PROOF_SECONDS) sby -f proof.sby > sby.log 2>&1) || true; status=$$(cut -d' ' -f1 $$dir/proof/status 2>/dev/null || true); }; \
+  seconds=$$(( $$(date +%s) - start )); \
   case "$(3):$$status" in \
-    pass:PASS|fail:FAIL) echo "proof $(1): $$status, as expected";; \
-    *) echo "proof $(1): $${status:-no result} where $(3) was expected ($$dir/sby.log)"; failed=1;; \
-  esac;
+    pass:PASS|fail:FAIL) echo "proof $(1): $$status as expected, $$seconds s" > $$dir/result;; \
+    *) echo "proof $(1): $${status:-no result}, not $(3), $$seconds s ($$dir/sby.log)" > $$dir/result;; \
+  esac ) &
 proofs:
 	@rm -rf $(PROOF_DIR)
-	@failed=0; \
-	$(foreach proof,$(PROOFS),$(call proof_run,$(call proof_field,$(proof),1),$(call proof_field,$(proof),2),$(call proof_field,$(proof),3))) \
+	@$(foreach proof,$(PROOFS),$(call proof_run,$(call proof_field,$(proof),1),$(call proof_field,$(proof),2),$(call proof_field,$(proof),3))) \
+	wait; \
+	failed=0; \
+	for proof in $(foreach proof,$(PROOFS),$(call proof_field,$(proof),1)); do \
+	  cat $(PROOF_DIR)/$$proof/result 2>/dev/null || { echo "proof $$proof: no result"; failed=1; }; \
+	  grep -q ' as expected, ' $(PROOF_DIR)/$$proof/result 2>/dev/null || failed=1; \
+	done; \
 	test $$failed = 0 || { echo "proofs FAIL"; exit 1; }; \
 	echo "proofs PASS"
 
@@ -323,7 +341,7 @@ clock-check:
 FINAL_NETLIST = $(BUILD)/6_final.v
 SIGNOFF_ARGS ?=
 SIGNOFF_SPEF = build/signoff/aec/parasitics
-OWN_CHECKS = check-floorplan xcheck scan-shift sram-activity clock-check sram-lead power-compare
+OWN_CHECKS = check-floorplan xcheck scan-shift sram-activity clock-check sram-lead power-compare proofs
 signoff: $(FINAL)
 	@status=0; \
 	$(MAKE) --no-print-directory power-compare POWER_ARGS=--simulate-only > build/power-simulate.log 2>&1 & power=$$!; \
