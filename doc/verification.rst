@@ -357,7 +357,8 @@ modules are 19, 21, 28 and 29.
 
 The survivors of the control draw are 96, 99, 102 and 106. None of them
 changes an output or an SRAM pin in any reachable state, for the reasons
-below, so no test at the ports can catch them.
+below, so no test at the ports can catch them. Mutant 96 is proved so on
+its module.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +368,7 @@ below, so no test at the ports can catch them.
      - Answer
    * - 96
      - ``operand_load`` of the butterfly stuck at 1
-     - reasoning, below
+     - proof on the module, below
    * - 99
      - the reciprocal's quotient registers advance in a stalled cycle
      - ``make engine-stalls`` and reasoning, below
@@ -380,19 +381,34 @@ below, so no test at the ports can catch them.
 
 * Mutant 96 loads the operand stage of the butterfly in every advancing
   cycle. Each extra load has ``operand_direct`` low, so it never writes the
-  twiddled terms; two cycles later it writes the sum register, which only
-  the rounding stage reads. With late operands only (forward transforms and
-  the first two passes of the inverse), the true loads in phases 7, 0, 1
-  and 2 write the sum register at the end of phases 1 to 4, and the
-  rounding reads it in phases 2 to 5. The extra loads in phases 3 to 6
-  write it at the end of phases 5, 6, 7 and 0, and the true write at the
-  end of phase 1 replaces it before the next read. In the later passes of
-  the inverse transform the extra loads fall in phases 7 to 2 and would
-  write the sum register at the end of phases 1 to 4, where the butterfly
-  sum writes it in the same cycle and takes precedence. The first frame of
-  such a pass still has true late operands, so no frame is left without a
-  write. The result register, which alone leaves the butterfly, is
-  therefore the same in every cycle.
+  twiddled terms. It rewrites the operand and product stages, and two
+  advancing cycles later the sum register, which only the rounding stage
+  reads. With late operands only (forward transforms and the first two
+  passes of the inverse), the true loads in phases 7, 0, 1 and 2 write the
+  sum register at the end of phases 1 to 4, and the rounding reads it in
+  phases 2 to 5. The extra loads in phases 3 to 6 write it at the end of
+  phases 5, 6, 7 and 0, and the true write at the end of phase 1 replaces it
+  before the next read. In the later passes of the inverse transform the
+  extra loads fall in phases 7 to 2 and would write the sum register at the
+  end of phases 1 to 4, where the butterfly sum writes it in the same cycle
+  and takes precedence. Extra loads at the end of a command leave values in
+  the pipeline, which the first true write of the next command replaces
+  before its first read. The result register, which alone leaves the
+  butterfly, is therefore the same in every cycle. A proof on ``aec_fft``
+  (``make proofs``, SymbiYosys with ``smtbmc`` and Yices, about 8 minutes)
+  takes every input free after a reset in the first cycle, stalls and
+  restarts included, and shows that every output of the two copies is
+  equal in every cycle. The miter states the argument above as invariants,
+  which are proved with it: every register outside the butterfly is equal,
+  the operand and product stages are equal after a true load, and the sum
+  register is equal whenever the rounding stage reads it. Each wide product
+  is replaced by a free value that both copies share when their factors are
+  equal, so the proof holds for any multiplier and no solver has to compare
+  two multipliers. The widest adder left is 36 bits. The same miter was also
+  proved once with z3 at induction depth 1, outside the target, in 22
+  minutes (``runs/2026-12-25-after-release.rst``).
+  The harness fails on a second patch that drops the butterfly's phase-2
+  load.
 * Mutant 102 drops ``engine_launch``, ``fft_start``, ``pass_start`` and
   ``fft_busy`` from the condition that reloads the engine clock's tail
   count. ``TASK_LAUNCH`` and ``pass_busy`` still reload it, so the tail
