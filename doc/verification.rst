@@ -356,9 +356,10 @@ modules are 19, 21, 28 and 29.
      - proof on the module, below
 
 The survivors of the control draw are 96, 99, 102 and 106. None of them
-changes an output or an SRAM pin in any reachable state, for the reasons
+changes an output or an SRAM write in any reachable state, for the reasons
 below, so no test at the ports can catch them. Mutant 96 is proved so on
-its module.
+its module. The others rest on reasoning, and for 99 and 106 on the stall
+count of the twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -370,7 +371,7 @@ its module.
      - ``operand_load`` of the butterfly stuck at 1
      - proof on the module, below
    * - 99
-     - the reciprocal's quotient registers advance in a stalled cycle
+     - stage 1 of the reciprocal's quotient advances in a stalled cycle
      - ``make engine-stalls`` and reasoning, below
    * - 102
      - the start and FFT terms of ``engine_tail`` in ``aec_seq`` stuck at 0
@@ -418,29 +419,43 @@ its module.
   write while ``fft_busy`` is high, so nothing is lost; its ``done`` flag
   stays high while the clock is stopped. The sequencer reads ``fft_done``
   only in ``TASK_RUN`` of a transform command, and every command passes
-  through ``TASK_LAUNCH``, whose clock edge clears the flag first. The
-  mutant saves clock power and changes no function.
+  through ``TASK_LAUNCH``, whose clock edge clears the flag first. The pass
+  unit runs on the same clock and loses the same 15 edges after each
+  transform. It is idle through the transform, so its pipelines (step,
+  suppression and detector units, which advance while idle) have taken
+  their idle inputs for over 1,280 edges by then. That the 15 further edges
+  change none of them is not shown beyond this, and no proof covers the
+  mutant: a sound harness needs the clock gate of both units and was judged
+  out of reach.
 * Mutants 99 and 106 let a register of the step unit advance in a cycle in
   which the pass unit stalls (an engine access to a work memory that a lane
-  uses in the same cycle, see the specification, Schedule). Both registers
-  are pipeline stages that every advancing cycle overwrites: the
-  reciprocal's four stages and ``length_aligned`` are replaced within eight
-  cycles, and every step and suppression pass follows a forward transform
-  of over 1,280 cycles in which the pass unit makes no access and advances
-  in every cycle. A mutant therefore differs at an output only if the step
-  and suppression pass itself stalls. The lanes use the work memories only
-  in their filter, convert and subtract passes. In the schedule the step
-  pass of ``P(c)`` waits for ``U(c-1)``, so it meets ``K(c-1)``, which uses
-  the other memory, and the subtracts follow every engine chain; the
-  filters, which run back to back from the start of the burst, meet the step
-  passes only on the other memory. ``make engine-stalls`` binds a probe to
-  the RTL in every one of the twelve runs, counts the stalled cycles of each
-  pass and fails where a step pass stalls. It found none: the output pass
-  stalls (36 to 164 cycles a run), the step pass never, and the closest
-  lane access to a step pass's memory lies 147 cycles from the pass. With
-  ``+stall_probe_pass=5`` the probe judges the output pass and fails, as it
-  should. The check rests on the twelve runs and on the reasoning above,
-  not on a proof.
+  uses in the same cycle, see the specification, Schedule). Mutant 99
+  changes stage 1 of the reciprocal's quotient only, and 106 changes
+  ``length_aligned``. Both are pipeline stages that every advancing cycle
+  overwrites. A stall in another pass (the output pass stalls) can still
+  leave a difference in the registers behind them (the reciprocal's output,
+  ``g_re_r``, ``g_im_r``, ``shift_r`` and ``length_shift_r``), because these
+  load only on some ticks and hold while the pass unit is idle. The step
+  pass rewrites each of them in its own first ticks, before its first write
+  to ``u_refm`` at tick 25. A mutant therefore differs in an SRAM write or
+  an output only if the step and suppression pass itself stalls. The data
+  pin of ``u_refm`` can differ in a cycle without a write, since the step
+  pass drives ``g_word`` on it in every tick. The lanes use the work
+  memories only in their filter, convert and subtract passes. In the
+  schedule the step pass of ``P(c)`` waits for ``U(c-1)``, so it meets
+  ``K(c-1)``, which uses the other memory, and the subtracts follow every
+  engine chain. The filters, which run back to back from the start of the
+  burst, meet the step passes only on the other memory. ``make
+  engine-stalls`` binds a probe to the RTL in every one of the twelve runs,
+  counts the stalled cycles of each pass and fails where a step pass
+  stalls. It found none: the output pass stalls (36 to 164 cycles a run),
+  the step pass never, and the closest lane access to a step pass's memory
+  lies 147 cycles from the pass. With ``+stall_probe_pass=5`` the probe
+  judges the output pass and fails, as it should. The check rests on the
+  twelve runs and on the reasoning above, not on a proof. Proofs of the
+  step unit and the reciprocal against these mutants hold only with the
+  stall input tied off, where the mutants equal the design, so they are not
+  kept.
 
 Mutants 19, 21 and 29 change no output and no SRAM pin:
 

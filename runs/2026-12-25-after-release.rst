@@ -131,3 +131,52 @@ NWell rectangle added in it gave NW.a, NW.d, NW.e and NW.f markers and
 exited 1, while the same rectangle in the tile's border was not counted;
 the window with the SRAM cleared gave the M2.d marker and exited 1; a tile
 whose deck exits without status (a kill) is listed as not checked and fails.
+
+Proofs of surviving mutants
+---------------------------
+
+The survivors 19, 29 and 96 were answered by reasoning, and the proof of 19
+lived only in a build folder. ``make proofs`` (new, ``tests/formal``) now
+makes each mutant from the RTL by a patch, runs a miter of the module
+against it in SymbiYosys, and runs beside it a second patch that does
+change an output and must fail. Every input is free after a reset in the
+first cycle, apart from the return buffer's own two assertions for 19. The
+miters of 29 and 96 state the argument of ``doc/verification.rst`` as
+invariants, which are proved with the outputs. Run of ``make proofs`` on
+commit c62b3d2, with the proofs side by side on a loaded machine::
+
+    proof pass_return_shift: PASS as expected, 0 s
+    proof pass_return_stale: FAIL as expected, 1 s
+    proof seq_pass_channel: PASS as expected, 24 s
+    proof seq_pass_clear: FAIL as expected, 2 s
+    proof fft_operand_load: PASS as expected, 468 s
+    proof fft_operand_drop: FAIL as expected, 264 s
+    proofs PASS
+
+========= ============== ============================= ===================
+Mutant    Module         Engine                        Result
+========= ============== ============================= ===================
+19        aec_pass_return abc pdr                      no output differs
+29        aec_seq        smtbmc z3, induction depth 1  ``pass_channel`` equal
+                                                       whenever sampled,
+                                                       all else equal
+96        aec_fft        smtbmc Yices, depth 16        no output differs
+========= ============== ============================= ===================
+
+The transform engine's miter replaces each wide product by a free value
+that both copies share when their factors are equal, so no solver compares
+two multipliers; the widest adder left is 36 bits. The same miter was
+proved once more with z3 at induction depth 1, outside the target, in
+1,329 s.
+
+Proofs of 99 and 106 on the step unit and the reciprocal held only with
+the stall input tied off, where the mutants equal the design, and were not
+kept. Without that, the step unit's miter fails: a stall while
+``length_b`` changes reaches ``g_word`` 14 cycles later. Under the
+assumption that ``make engine-stalls`` rests on (no stall in the step and
+suppression pass), a miter of the pass unit proved 45 of its 46 outputs
+equal for 106, and ``refm_wr_data`` was still open after 30 minutes; the
+data pin of ``u_refm`` can differ in a cycle without a write. No harness
+for 102 was written, since the clock gate of both engine units would have
+to be modelled. The reasoning for 99, 102 and 106 in the verification
+document was corrected on these findings.
