@@ -153,15 +153,26 @@ commit c62b3d2, with the proofs side by side on a loaded machine::
     proof fft_operand_drop: FAIL as expected, 264 s
     proofs PASS
 
-========= ============== ============================= ===================
-Mutant    Module         Engine                        Result
-========= ============== ============================= ===================
-19        aec_pass_return abc pdr                      no output differs
-29        aec_seq        smtbmc z3, induction depth 1  ``pass_channel`` equal
-                                                       whenever sampled,
-                                                       all else equal
-96        aec_fft        smtbmc Yices, depth 16        no output differs
-========= ============== ============================= ===================
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Module
+     - Engine
+     - Result
+   * - 19
+     - ``aec_pass_return``
+     - ``abc pdr``
+     - no output differs
+   * - 29
+     - ``aec_seq``
+     - ``smtbmc`` z3, induction depth 1
+     - ``pass_channel`` equal whenever the pass unit samples it, every
+       other output and register equal
+   * - 96
+     - ``aec_fft``
+     - ``smtbmc`` Yices, depth 16
+     - no output differs
 
 The transform engine's miter replaces each wide product by a free value
 that both copies share when their factors are equal, so no solver compares
@@ -172,7 +183,7 @@ proved once more with z3 at induction depth 1, outside the target, in
 Proofs of 99 and 106 on the step unit and the reciprocal held only with
 the stall input tied off, where the mutants equal the design, and were not
 kept. Without that, the step unit's miter fails: a stall while
-``length_b`` changes reaches ``g_word`` 14 cycles later. Under the
+``length_b`` changes gives a different ``g_word`` in a trace of 14 cycles. Under the
 assumption that ``make engine-stalls`` rests on (no stall in the step and
 suppression pass), a miter of the pass unit proved 45 of its 46 outputs
 equal for 106, and ``refm_wr_data`` was still open after 30 minutes; the
