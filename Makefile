@@ -182,11 +182,12 @@ equivalence: $(PLACED)
 	@tail -5 $(EQUIV_DIR)/equivalence.log
 
 # What every landing runs, in one make so that every step sees the same sources. The proofs
-# need no build and run beside the rest.
-CI_STEPS = signoff-checks place equivalence early check-floorplan xcheck scan-shift sram-activity
+# need no build and run beside the layout steps, after the bench, whose run time sign-off reads.
+CI_STEPS = place equivalence early check-floorplan xcheck scan-shift sram-activity
 ci:
 	@mkdir -p $(CHECKS)
 	@status=0; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(MAKE) --no-print-directory proofs > $(CHECKS)/proofs.log 2>&1 & proofs=$$!; \
 	$(MAKE) --no-print-directory $(CI_STEPS) || status=1; \
 	wait $$proofs || status=1; \
