@@ -252,15 +252,43 @@ while {[gets $report line] >= 0} {
 close $report
 puts "strap eco: $markers router markers after the move, on [dict size $touched] signal nets"
 
+# The clock nets among them keep their global routes of the released layout: their guides are
+# kept before the incremental global route and put back after it, so that the detailed router
+# takes each clock net along its released path and only steps round the new stacks.
+set clock_guides [dict create]
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name in the design" }
+  if {[$net getSigType] ne "CLOCK"} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  if {![llength $guides]} { error "clock net $name has no guides in the released layout" }
+  dict set clock_guides $name $guides
+}
+puts "strap eco: [dict size $clock_guides] clock nets keep their released guides"
+
 # those nets routed again, incrementally
 global_route -start_incremental
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
-  if {$net eq "NULL"} { error "no net $name in the design" }
   set wire [$net getWire]
   if {$wire ne "NULL" && $wire ne ""} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
+dict for {name guides} $clock_guides {
+  set net [$block findNet $name]
+  foreach guide [$net getGuides] { odb::dbGuide_destroy $guide }
+  foreach guide $guides {
+    lassign $guide layer via x0 y0 x1 y1 congested jumper term
+    set new [odb::dbGuide_create $net $layer $via [odb::Rect $x0 $y0 $x1 $y1] $congested]
+    $new setIsJumper $jumper
+    $new setIsConnectedToTerm $term
+  }
+}
 detailed_route -or_seed 1 -verbose 1 -bridge_antennas -output_drc $::env(ECO_DIR)/route_drc.rpt
 set antennas [check_antennas -report_file $::env(ECO_DIR)/antenna.rpt]
 
