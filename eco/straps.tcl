@@ -290,6 +290,30 @@ dict for {name guides} $clock_guides {
   }
 }
 detailed_route -or_seed 1 -verbose 1 -bridge_antennas -output_drc $::env(ECO_DIR)/route_drc.rpt
+
+# SRAM lead repair. After the re-route above, sign-off's slow-corner parasitics put the clocks
+# of u_coef5 and u_coef7 only 0.196 to 0.206 ns ahead of twelve of their registers (the lane's
+# coefficient write data), ten of them under the 0.2 ns window. All twelve hang on the gated
+# lane branch clk_trunk_g_lane_0_u_gate_u_cell_e_w_w_e_1_1, whose registers lead no SRAM by
+# more than 0.288 ns. The branch's upper nets are routed again at three times the width and
+# the spacing of each layer, which the router's extraction reads as 23 to 26 ps more delay on
+# each of its registers. No cell changes.
+set branch clk_trunk_g_lane_0_u_gate_u_cell_e_w_w_e_1_1_net
+set lead_nets [list $branch clknet_0_$branch]
+foreach fanout {0 1 2 3} { lappend lead_nets clknet_2_${fanout}__f_$branch }
+create_ndr -name SRAM_LEAD_WIDE -spacing *3 -width *3
+global_route -start_incremental
+foreach name $lead_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { error "no net $name in the design" }
+  assign_ndr -ndr SRAM_LEAD_WIDE -net $name
+  odb::dbWire_destroy [$net getWire]
+}
+global_route -end_incremental
+detailed_route -or_seed 1 -verbose 1 -bridge_antennas -output_drc $::env(ECO_DIR)/lead_drc.rpt
+foreach name $lead_nets {
+  puts "strap eco: lead repair [format %.2f [ord::dbu_to_microns [[[$block findNet $name] getWire] getLength]]] um on $name"
+}
 set antennas [check_antennas -report_file $::env(ECO_DIR)/antenna.rpt]
 
 # The layout must hold no router marker, and every cell its master, place and status.
