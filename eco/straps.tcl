@@ -293,7 +293,8 @@ detailed_route -or_seed 1 -verbose 1 -bridge_antennas -output_drc $::env(ECO_DIR
 
 # SRAM lead repair. After the re-route above, sign-off's slow-corner parasitics put the clocks
 # of u_coef5 and u_coef7 only 0.196 to 0.206 ns ahead of twelve of their registers (the lane's
-# coefficient write data), ten of them under the 0.2 ns window. All twelve hang on the gated
+# coefficient write data, the same twelve for both), eight of them under the 0.2 ns window
+# ahead of u_coef5 and two of those ahead of u_coef7 too. All twelve hang on the gated
 # lane branch clk_trunk_g_lane_0_u_gate_u_cell_e_w_w_e_1_1, whose registers lead no SRAM by
 # more than 0.288 ns. The branch's upper nets are routed again at three times the width and
 # the spacing of each layer, which the router's extraction reads as 23 to 26 ps more delay on
