@@ -14,10 +14,11 @@ Views
 -----
 
 ``make views`` builds every view into ``build/flow/views`` from the final
-database of the strap ECO (``build/eco``), which centres the TopMetal1 straps
-on the supply taps and is not released yet. ``make views VIEWS_LAYOUT=build/flow
+database of release 1.1, the strap ECO (``build/eco``), which centres the
+TopMetal1 straps on the supply taps. ``make views VIEWS_LAYOUT=build/flow
 VIEWS_FINAL=build/flow/6_final.odb`` builds them from the release 1.0
-database, which the figures below come from. Nothing of it is committed.
+database, which the figures below come from unless they name release 1.1.
+Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -142,14 +143,17 @@ squares and nowhere else.
      - x = 930.84, 2,762.52, 4,594.20, 6,425.88 at y = 740.88
      - x = 925.84, 2,757.52, 4,589.20, 6,420.88 at y = 740.88
 
-The strap ECO, which is not released yet, centres every strap on its tap.
-Its abstract's pin squares are then centred on the taps themselves (VDD
-910.84 to 920.84 um and VSS 925.84 to 935.84 um in x for the first taps,
-735.88 to 745.88 um in y). Its other figures that differ from release 1.0
-are setup slack +0.539 ns, hold slack +0.042 ns, clock insertion 2.815 ns
-and skew 0.406 ns at the slow corner, virus power 58.09 mW and a static
-drop of 6.99 mV a rail in the views (run record of the strap ECO). Its
-netlist, signal pins and outline are those of release 1.0.
+Release 1.1, the strap ECO, centres every strap on its tap. Its abstract's
+pin squares are then centred on the taps themselves (VDD 910.84 to
+920.84 um and VSS 925.84 to 935.84 um in x for the first taps, 735.88 to
+745.88 um in y; each further square 1,831.68 um east of the one before).
+Its netlist, signal pins, pin order and outline are those of release 1.0.
+Its sign-off figures that differ from release 1.0 are setup slack
++0.400 ns, hold slack +0.044 ns, clock insertion 2.822 ns and skew
+0.437 ns at the slow corner (1.289 ns and 0.232 ns at the fast corner),
+SRAM leads of 0.201 to 0.383 ns and virus power 58.08 mW; sign-off's
+static drop is 0.42% on VDD and 0.62% on VSS, as in release 1.0 (release
+1.1 run record).
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline.
 TopMetal2 is left to the chip. The chip may route TopMetal2 over the block
@@ -342,7 +346,7 @@ Power
        0.42% on VDD and 0.62% on VSS
 
 Sign-off's ``power`` check splits the virus burst at the typical corner as
-follows. The strap ECO re-routes signal wires only, so its split differs in
+follows. Release 1.1 re-routes signal wires only, so its split differs in
 the switching power of those wires.
 
 .. list-table::
@@ -350,10 +354,10 @@ the switching power of those wires.
 
    * - Part
      - Release 1.0 (2358c49)
-     - Strap ECO, not released (c1fe689)
+     - Release 1.1 (f2a1175)
    * - Clock network
      - 15.98 mW
-     - 15.99 mW
+     - 15.98 mW
    * - Registers
      - 24.22 mW
      - 24.23 mW
@@ -365,7 +369,7 @@ the switching power of those wires.
      - 5.73 mW
    * - Total, leakage (0.03 mW) within the parts
      - 58.02 mW
-     - 58.09 mW
+     - 58.08 mW
 
 The static drop at the virus power at the typical corner (51.33 mW), fed
 at the four taps alone, is 6.96 mV on both VDD and VSS. At 1.25 times that

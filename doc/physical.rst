@@ -129,16 +129,22 @@ metal-only ECO on the routed release 1.0 database instead
   rails that end there, and one is cut down to 5 um;
 * the signal nets that the new stacks cut, as the router's own check finds
   them, lose their wires and are routed again incrementally, with antenna
-  violations cured by metal alone. No cell is added, removed, resized or
-  moved, and the script fails otherwise.
+  violations cured by metal alone. The clock nets among them keep the
+  guides of their released global routes, so that each takes its released
+  path and only steps round the new stacks. No cell is added, removed,
+  resized or moved, and the script fails otherwise;
+* the upper nets of one gated lane branch
+  (``clk_trunk_g_lane_0_u_gate_u_cell_e_w_w_e_1_1``) are routed again at
+  three times the width and spacing, which delays its registers by a few
+  picoseconds and holds the SRAM leads of ``u_coef5`` and ``u_coef7`` within
+  their window.
 
 The grid tool itself cannot redo the stacks on the routed design, since it
 treats the signal wires and the placed cells' pins as obstructions and
 leaves every rail stack out. The ECO has its own sign-off configuration
 (``signoff/aec_straps.toml``) with the same limits and a frozen table that
-starts from the release 1.0 layout. It passes sign-off, but its re-routed
-clock trunk moves the lead of ``u_work0`` 1 ps under its window, so it is
-not released yet (run record of the strap ECO).
+starts from the release 1.0 layout. It passes sign-off with every own
+check, and it is release 1.1 (run record of release 1.1).
 
 Scan
 ----

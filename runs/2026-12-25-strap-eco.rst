@@ -249,6 +249,10 @@ that only the cut segments move, and to route the SRAM's own leaf again
 after the ECO. Release 1.1 is not declared, and release 1.0 stays the
 released design.
 
+Both were tried afterwards, and the lead was repaired by the first of them
+and a wide routing rule on one gated lane branch; that run, which is release
+1.1, has its own record (``runs/2026-12-25-release-1.1.rst``).
+
 Views
 -----
 

@@ -11,3 +11,4 @@ run,stage,rtl,lanes,cells,die_um,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-24-release-bars,sign-off (--release),full top,1,,7326.72 x 1481.76,0.337,0.000,0.051,,0,
 2026-12-25-after-release,extra DRC rules (make drc-extra),full top,1,,7326.72 x 1481.76,,,,,0,
 2026-12-25-strap-eco,sign-off (make signoff) of the strap ECO,full top,1,,7326.72 x 1481.76,0.539,0.000,0.042,,0,
+2026-12-25-release-1.1,sign-off (make signoff) of release 1.1 (strap ECO with lead repair),full top,1,,7326.72 x 1481.76,0.400,0.000,0.044,,0,

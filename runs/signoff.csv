@@ -23,11 +23,11 @@ aec-straps,core_area_um2,1.07245e+07
 aec-straps,die_area_um2,1.08564e+07
 aec-straps,excepted_endpoints,41904
 aec-straps,exceptions,11
-aec-straps,hold_slack_ns,0.041687
+aec-straps,hold_slack_ns,0.043642
 aec-straps,max_delays_ns,50.85
 aec-straps,period_ns,10.85
-aec-straps,power_mw,58.0931
-aec-straps,setup_slack_ns,0.538856
+aec-straps,power_mw,58.0779
+aec-straps,setup_slack_ns,0.400243
 aec-straps,synth_cells,62539
 aec-straps,timed_endpoints,69245
-aec-straps,wire_length_um,5.23571e+06
+aec-straps,wire_length_um,5.23621e+06
