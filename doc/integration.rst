@@ -152,8 +152,10 @@ Its sign-off figures that differ from release 1.0 are setup slack
 +0.400 ns, hold slack +0.044 ns, clock insertion 2.822 ns and skew
 0.437 ns at the slow corner (1.289 ns and 0.232 ns at the fast corner),
 SRAM leads of 0.201 to 0.383 ns and virus power 58.08 mW; sign-off's
-static drop is 0.42% on VDD and 0.62% on VSS, as in release 1.0 (release
-1.1 run record).
+static drop is 0.42% on VDD and 0.62% on VSS, as in release 1.0. Its views
+read a drop of 6.985 mV on each rail at 51.39 mW (8.73 mV at 1.25 times,
+36.4% of the 24 mV), at x = 3,749 um and y = 472 um, against 6.96 mV in
+release 1.0; the map is in the release 1.1 run record.
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline.
 TopMetal2 is left to the chip. The chip may route TopMetal2 over the block

@@ -232,6 +232,35 @@ than in release 1.0, on the same path into ``u_coef5``'s address; the
 clock arrivals at that SRAM and at ``u_seq`` moved by different amounts
 with the clock nets' new routes. Hold, the drop and the power hardly move.
 
+Views
+-----
+
+``make views`` ran on the same build after ``make signoff``, alone, and wrote
+the hand-off set from the ECO's database in 24 minutes. Its manifest names
+the commit as ``f2a1175-modified``, since the sign-off command's record had
+rewritten ``runs/signoff.csv`` in that checkout. The abstract's supply pin
+squares are centred on the taps, each 1,831.68 um east of the one before::
+
+    PIN VDD  RECT  910.84 735.88 920.84 745.88   (tap 915.84, 740.88)
+    PIN VSS  RECT  925.84 735.88 935.84 745.88   (tap 930.84, 740.88)
+
+The drop map at the virus burst (typical corner, the views' own
+extraction, ``2026-12-25-release-1.1-ir.png``)::
+
+    power (mW)  Sequential 17.428  Combinational 12.156  Clock 16.079  Macro 5.731  Total 51.394
+    rail  worst mV  % supply  mean mV      x um     y um  from tap  x1.25 mV  limit mV   used
+    VDD      6.985     0.58%    1.962   3748.88   471.98   -830.32     8.731      24.0  36.4%
+    VSS      6.985     0.58%    1.952   3762.90   468.39   -831.30     8.732      24.0  36.4%
+
+.. image:: 2026-12-25-release-1.1-ir.png
+   :width: 100%
+
+Release 1.0's views read 6.96 mV on both rails at 51.33 mW. The func timing
+reports of the views give setup slack +0.394 ns at the slow corner and hold
+slack +0.046 ns at the fast one. The layout picture at the top of the
+README (``2026-12-25-release-1.1.png``) was drawn from the ECO's final DEF
+by ``flow/picture.tcl`` and reduced to 64 colours.
+
 Not run or not checked
 ----------------------
 
