@@ -91,15 +91,18 @@ if {$scan_budget eq ""} {
   set_output_delay {*}$apb -min 0.0 -add_delay $test_outputs
 }
 
-# The two clocks are asynchronous in every mode. Crossings go through synchronizers or the
-# snapshot handshake, so each path is only bounded to one core period and has no hold check.
+# In functional mode the two clocks are asynchronous, and every crossing goes through a
+# synchronizer or the snapshot handshake. In shift and capture the tester never pulses clk and
+# pclk in the same cycle, so a path between them is launched and captured by different pulses.
+# Either way a path between the clocks is only bounded to one core period and has no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold has no meaning between asynchronous clocks, so only the bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# The resets assert asynchronously and are released through reset synchronizers,
-# so they are bounded to one core period and carry no hold check.
+# In functional mode the resets assert asynchronously and are released through reset
+# synchronizers. In shift and capture test_mode takes every flop's reset straight from its
+# port, and the tester holds rst_n and presetn static through shift and around every capture
+# pulse. Either way the resets are bounded to one core period and carry no hold check.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

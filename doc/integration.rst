@@ -299,7 +299,11 @@ while ``test_mode`` is 0. In test mode the SRAMs are disabled, the reset
 synchronizers are bypassed and the clock gates are enabled by ``scan_en``.
 Shift runs with ``test_mode`` and ``scan_en`` at 1, and capture with
 ``test_mode`` at 1 and ``scan_en`` at 0, both at 25 MHz on ``clk`` and
-``pclk``.
+``pclk``. The tester must never pulse ``clk`` and ``pclk`` in the same
+capture cycle, and must hold ``rst_n`` and ``presetn`` static through shift
+and around every capture pulse. Test mode drives every flop's reset straight
+from its port, and paths between the two clocks and from the reset ports
+carry no hold check in any mode.
 
 .. list-table::
    :header-rows: 1

@@ -80,7 +80,7 @@ reason = "each domain's synchronized reset reaches the other domain only through
 scheme = "other"
 from = ["presetn", "rst_n"]
 modes = ["capture"]
-reason = "test_mode bypasses the reset synchronizers in capture mode and the tester holds both resets static around each capture pulse"
+reason = "test_mode bypasses the reset synchronizers in capture mode, and the integration notes (Test) require the tester to hold both resets static through shift and around each capture pulse"
 
 [[macro]]
 name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
