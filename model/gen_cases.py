@@ -18,8 +18,13 @@ CASES_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
 SMOOTH = 0x00000205
 DTD = 0x02020080
 
-# a hop of any case is at least one burst (about 44,500 cycles with one lane) after the last
+# Paced hops are 46,000 cycles apart, the spacing at which the latency limit holds. Closer
+# hops wait for the previous burst, which takes about 45,700 cycles with one lane.
 PACE = 46000
+
+# The power runs measure the burst of this hop (the bench's MEASURED_HOP), which must be a
+# normal burst with every channel adapting.
+MEASURED_HOP = 33
 
 
 class Case:
@@ -98,14 +103,20 @@ def level_db(x):
 # cases
 
 def conference():
-    case = Case("conference", 34, "far-end speech, four rooms of 2,000 to 4,000 taps, near-end talk in hops 26 to 33")
+    case = Case("conference", 34, "far-end speech pausing in hops 14 to 17, four rooms of 2,000 to 4,000 taps, "
+                "near-end talk in hops 12 to 19")
     case.writes = {0x01C: SMOOTH, 0x020: DTD}
     case.pace = PACE
-    rng = np.random.default_rng(101)
+
+    # Seed 136 puts the far-end pause inside the near-end talk and keeps speech in every hop from 18 on, so
+    # every channel adapts again well before the bench's measured burst of hop 33.
+    rng = np.random.default_rng(136)
     length = case.hops * 128
-    far = signals.speech_like(rng, length, 1 << 20, start_silence=128)
+
+    # the speech runs four hops past the case, so that its closing fade stays out of the last hops
+    far = signals.speech_like(rng, length + 4 * 128, 1 << 20, start_silence=128)[:length]
     near_talk = np.zeros(length)
-    near_talk[26 * 128:34 * 128] = signals.speech_like(rng, 8 * 128, 1 << 19, pitch=(180, 260))
+    near_talk[12 * 128:20 * 128] = signals.speech_like(rng, 8 * 128, 1 << 19, pitch=(180, 260))
     beams = np.zeros((length, 4))
     for c, (taps, direct) in enumerate(((2000, 0.50), (2600, 0.40), (3200, 0.45), (4000, 0.35))):
         room = signals.room_response(rng, taps, delay=40, direct=direct)
@@ -295,6 +306,9 @@ def generate(directory, names):
                 raise SystemExit("constraint: wrap level %.1f dB over the floor" % max(levels))
             summary = "wrap level %.1f dB at worst" % max(levels)
         adapted = sum(sum(hop) for hop in case.adapting)
+        if case.name in ("conference", "virus") and not all(case.adapting[MEASURED_HOP]):
+            raise SystemExit("%s: hop %d adapts on channels %s only" % (
+                case.name, MEASURED_HOP, [c for c in range(4) if case.adapting[MEASURED_HOP][c]]))
         if case.block.overflows:
             summary += ", accumulator wrapped %d times" % case.block.overflows
         save(directory, case, beams, ref, outputs)
