@@ -222,7 +222,7 @@ equivalence: $(PLACED)
 
 # What every landing runs, in one make so that every step sees the same sources. The proofs
 # need no build and run beside the layout steps, after the bench, whose run time sign-off reads.
-CI_STEPS = place equivalence early check-floorplan xcheck scan-shift sram-activity
+CI_STEPS = cases place equivalence early check-floorplan xcheck scan-shift sram-activity
 ci:
 	@mkdir -p $(CHECKS)
 	@status=0; \
@@ -305,6 +305,16 @@ drc-extra: $(ECO_FINAL)
 	    -rd report=$(DRC_EXTRA)/{}.lyrdb -rd threads=1 -rd run_mode=flat -rd log=$(DRC_EXTRA)/{}.log -rd no_recommended=false \
 	    > $(DRC_EXTRA)/{}.out 2>&1; echo "{} exit $$? after $$(( $$(date +%s) - start )) s"' | tee $(DRC_EXTRA)/tiles.log
 	$(KLAYOUT_PYTHON) scripts/drc/markers.py $(DRC_EXTRA) | tee $(DRC_EXTRA)/markers.txt
+
+# The bench cases regenerated from the model must equal the committed ones, and the generator
+# fails where a power run's measured hop does not adapt on every channel.
+.PHONY: cases
+cases:
+	rm -rf $(CHECKS)/cases
+	mkdir -p $(CHECKS)/cases
+	python3 model/gen_cases.py --out $(CHECKS)/cases > $(CHECKS)/cases.log || { cat $(CHECKS)/cases.log; exit 1; }
+	diff -r -q $(CHECKS)/cases tests/cases
+	@echo "cases: every case equals its generator's output"
 
 # stalls of the pass unit in every run of the bench, on the RTL; the step pass must never stall
 .PHONY: engine-stalls
