@@ -88,8 +88,8 @@ Limits, errors and mode changes
      - The bench's hop spacing was undefined; a virus burst before the ring
        fills understates the lanes' switching.
      - medium
-     - The latency limit holds for hops at least one burst apart; the power
-       runs measure a burst at hop 33 or later.
+     - The latency limit holds for hops at least 46,000 cycles apart; the
+       power runs measure a burst at hop 33 or later.
      - bench runs ``test=conference`` and ``test=virus`` (``FIGURE
        burst_start_ns`` after hop 32, ``FIGURE hop_latency_cycles``)
    * - L4

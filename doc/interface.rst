@@ -110,7 +110,7 @@ A transfer takes place on a rising edge of ``clk`` where valid and ready are
 both high. A source may raise valid at any time and must hold valid and data
 until the transfer; ready may rise and fall at any time, and does not wait
 for valid. The output stream keeps ``out_valid`` and ``out_data`` until the
-transfer.
+transfer. A clear that is taken withdraws it, as ``rst_n`` does.
 
 Samples are counted from the end of the last reset or clear. Beam frame
 ``i`` and reference sample ``i`` belong to hop ``floor(i / 128)``, at
@@ -144,7 +144,9 @@ reference memory, which a source at the 16 kHz rate never notices.
 
 The reference side holds two hops of samples. Samples of hop ``h + 1`` are
 accepted once the reference transform of hop ``h`` has read hop ``h - 1``'s
-samples; that transform waits for the burst of hop ``h - 1`` to end.
+samples. That transform waits for the memory clear and the burst of hop
+``h - 1`` to end, so the samples of hop 1 are accepted only after READY
+rises.
 
 The two streams may run apart. The reference may lead the beams by up to 120
 samples and the beams may lead the reference by up to 120 frames without
@@ -155,14 +157,18 @@ absorbed by flow control and never loses or reorders a sample.
 Latency and output timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-For hops at least one burst (45,000 cycles) apart and an output that never
-stalls, the first output frame of hop ``h`` is offered at most 46,080 cycles
-after the later of the last beam frame and the last reference sample of hop
-``h`` is taken. Each output frame needs two reads of ``u_samp``, and the
-output takes turns with the beam input on that memory, so while
-``out_ready`` stays high frame ``i + 1`` of a hop is offered at most four
-cycles after frame ``i`` was taken (one frame every two cycles while no beam
-frame arrives).
+For hops at least 46,000 cycles apart and an output that never stalls, the
+first output frame of hop ``h`` is offered at most 46,080 cycles after the
+later of the last beam frame and the last reference sample of hop ``h`` is
+taken. Hops closer together are not covered, because the reference transform
+of hop ``h + 1`` waits for the burst of hop ``h`` to end. Each output frame
+needs two reads of ``u_samp``, and the output takes turns with the beam input
+on that memory, so while ``out_ready`` stays high frame ``i + 1`` of a hop
+is offered at most four cycles after frame ``i`` was taken, and up to 134
+cycles while an error or output pass of the engine holds ``u_samp``. The
+output runs at one frame every two cycles while no engine pass holds
+``u_samp`` and no beam frame is taken from eight cycles before the transfer
+of frame ``i`` until frame ``i + 1`` is offered.
 
 Registers
 ---------
@@ -196,7 +202,7 @@ without an error.
      - RO
      - 0x0000_0000
      - [0] READY (core out of reset and clear), [7:4] FREEZE of channels 0
-       to 3 in the last burst, [31:16] HOP, low 16 bits of the hop count
+       to 3 in the last burst, [31:16] HOP, the low 16 bits of HOPS
    * - 0x00C
      - IRQ_STATUS
      - RW1C
@@ -244,7 +250,8 @@ without an error.
      - HOPS
      - RO
      - 0x0000_0000
-     - [31:0] hops processed since the last reset or clear
+     - [31:0] hops processed since the last core reset or clear; after
+       ``presetn`` alone, 0 until the next burst ends
    * - 0x030
      - ID
      - RO
@@ -256,7 +263,10 @@ Timing of accesses
 
 An access completes in its first access-phase cycle (``apb_ready`` high)
 unless it is a write while a snapshot holds the register set, in which case
-``apb_ready`` stays low until the hold ends. Reads never wait. While
+``apb_ready`` stays low until the hold ends. Reads never wait, except an
+access whose setup phase falls in the first two ``pclk`` cycles after
+``presetn`` is released. It completes with its own address once the APB
+reset synchronizer has released, after at most two wait states. While
 ``presetn`` is low, ``apb_ready`` is low.
 
 Status registers (STATUS.FREEZE, STATUS.HOP, HOPS) are copied from the core
@@ -349,6 +359,10 @@ Requests that meet
        status before the reset, and not set otherwise. A bit already set
        stays set. HOPS, STATUS.HOP and STATUS.FREEZE read 0 from the fall of
        READY on, and the next burst sets IRQ_STATUS.BURST again.
+   * - ``presetn`` in any cycle of a clear request, from the write to CLEAR
+       to the end of its handshake
+     - The clear runs once or not at all. CLEAR reads 0 after the reset, and
+       a request written after the reset runs one clear.
    * - Both resets together
      - Each domain resets; the first burst after the clear uses the register
        defaults, or the values written before its snapshot.

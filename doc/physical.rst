@@ -149,7 +149,8 @@ check, and it is release 1.1 (run record of release 1.1).
 Scan
 ----
 
-Every flop is swapped for ``sg13g2_sdfrbp_1`` after the floorplan, and the
+Every flop is swapped for its scan twin after the floorplan
+(``sg13g2_sdfrbp_1``, or ``sg13g2_sdfrbp_2`` for a flop of drive 2), and the
 chains are stitched by location after global placement: seven chains on
 ``clk`` balanced within one flop, and one shorter chain on ``pclk`` on
 ``scan_in[7]``. Each ``scan_out`` goes through an AND gate with

@@ -574,9 +574,9 @@ Tasks
 ~~~~~
 
 The reference transform of hop ``h`` starts as soon as its 128 reference
-samples are stored and the previous burst has ended. Its ring store, which
-applies PSHIFT, waits for the configuration snapshot of hop ``h``, taken once
-the beam frames of hop ``h`` are stored. The burst for hop ``h`` follows the
+samples are stored, the memory clear has ended and the previous burst has
+ended. Its ring store, which applies PSHIFT, waits for the configuration
+snapshot of hop ``h``, taken once the beam frames of hop ``h`` are stored. The burst for hop ``h`` follows the
 ring store and keeps that snapshot (see Control).
 
 .. list-table::
@@ -732,8 +732,8 @@ ring store ends, so that ``xmax`` already includes the newest partition.
 Snapshot timing
 ~~~~~~~~~~~~~~~
 
-The reference transform of hop ``h`` starts as soon as its samples are stored
-and the previous burst has ended, and runs the reference load and the forward
+The reference transform of hop ``h`` starts as soon as its samples are stored,
+the memory clear has ended and the previous burst has ended, and runs the reference load and the forward
 transform. Its ring store waits for the beam frames of hop ``h``: once they
 are stored, the sequencer requests the snapshot of hop ``h``, and the ring
 store starts when the snapshot has been accepted, because the power update
@@ -796,7 +796,8 @@ A clear request is raised only while the old acknowledge is low, so an
 acknowledge left from before a reset of either domain never retires a new
 request. A request that the core sees during phase A of a clear is served by
 that clear, so a request written before or during a core reset runs one
-clear, not two.
+clear, not two. A request first seen in phase B or C runs one more clear
+after it.
 
 ``IRQ_STATUS.READY`` is set on every rise of the synchronized READY,
 including the one after ``presetn`` alone, when READY is seen rising from the
@@ -938,7 +939,8 @@ defaults; the next burst uses those defaults.
      - 1
      - free, timed at the test clock
 
-Full scan uses ``sg13g2_sdfrbp_1`` in eight chains: seven on ``clk``,
+Full scan uses ``sg13g2_sdfrbp_1`` and, for the flops of drive 2,
+``sg13g2_sdfrbp_2`` in eight chains: seven on ``clk``,
 balanced within 10%, and one on ``pclk``. No chain ends on a synchronizer's
 first stage. Clock gates take ``scan_en`` on their test enable, scan
 outputs are gated by ``test_mode``, and the SRAMs are disabled in test

@@ -56,7 +56,7 @@ A case directory holds ``case.txt`` (``hops``, ``pace``, ``write`` and
 (``expected.hex``, or ``expected_a.hex`` and ``expected_b.hex`` for a
 configuration switch). A case with a pace offers frame ``i`` no earlier than
 ``i * pace / 128`` cycles after the stream starts, so its hops are at least
-one burst apart. A case without one is fed as fast as the block accepts.
+``pace`` cycles apart (46,000 in every paced case). A case without one is fed as fast as the block accepts.
 
 The snapshot hold is found from outside: the bench writes ``IRQ_ENABLE``
 with its own value back to back, and the first write that waits marks the
@@ -122,12 +122,14 @@ Runs
    * - ``+test=conference``
      - conference, 34 hops, paced
      - normal workload; ``FIGURE hop_latency_cycles`` (worst hop),
-       ``burst_start_ns`` and ``burst_end_ns`` of hop 33; every constraint
-       partition and the bank-collision assertions; the freeze limit
+       ``burst_start_ns`` and ``burst_end_ns`` of hop 33, in which every
+       channel adapts; 27 of the 32 constraint partitions and the
+       bank-collision assertions; the freeze limit
      - requirements, Hop latency; L3; O3
    * - ``+test=virus``
      - virus, 34 hops, paced
-     - power workload; the same figures, burst at hop 33
+     - power workload; the same figures, burst at hop 33; every constraint
+       partition
      - requirements, Virus; L3; O3
    * - ``+test=stalls``
      - conference, first 6 hops, fast
