@@ -65,6 +65,8 @@ module aec_regs (
   logic [1:0] irq_set;
   logic [1:0] irq_clear;
   logic [1:0] irq_status_next;
+  logic [31:0] hops_read;
+  logic [3:0]  freeze_read;
 
   // address phase
   // The address is also taken in wait states, so that a transfer whose setup phase
@@ -174,11 +176,16 @@ module aec_regs (
   assign mapped = address <= ADDR_ID;
   assign apb_slverr = ~mapped;
 
+  // The status registers in the crossing clear one pclk cycle after the synchronized READY
+  // falls, so the read gates them with READY itself to read zero from that fall on.
+  assign hops_read = core_ready ? status_hops : 32'd0;
+  assign freeze_read = core_ready ? status_freeze : 4'd0;
+
   always_comb begin
     case (address)
       ADDR_CTRL:       apb_rdata = {29'd0, supp_en, force_adapt, adapt_en};
       ADDR_CLEAR:      apb_rdata = {31'd0, clear_pending};
-      ADDR_STATUS:     apb_rdata = {status_hops[15:0], 8'd0, status_freeze, 3'd0, core_ready};
+      ADDR_STATUS:     apb_rdata = {hops_read[15:0], 8'd0, freeze_read, 3'd0, core_ready};
       ADDR_IRQ_STATUS: apb_rdata = {30'd0, irq_status};
       ADDR_IRQ_ENABLE: apb_rdata = {30'd0, irq_enable};
       ADDR_MU:         apb_rdata = {16'd0, mu};
@@ -187,7 +194,7 @@ module aec_regs (
       ADDR_DTD:        apb_rdata = {freeze_max, 4'd0, dtd_hang, 7'd0, dtd_thresh};
       ADDR_REF_MIN:    apb_rdata = ref_min;
       ADDR_SUPP:       apb_rdata = {1'b0, gain_floor, beta};
-      ADDR_HOPS:       apb_rdata = status_hops;
+      ADDR_HOPS:       apb_rdata = hops_read;
       ADDR_ID:         apb_rdata = BLOCK_ID;
       default:         apb_rdata = 32'd0;
     endcase

@@ -606,6 +606,75 @@ module aec_tb;
     end
   endtask
 
+  // STATUS alone, or STATUS and HOPS in turn, read with no idle pclk cycle
+  // between accesses until a read shows READY low, then four more reads that
+  // take STATUS and HOPS in turn. From that read on, HOP, FREEZE and HOPS
+  // must read 0, so STATUS reads exactly 0. fall_status_before keeps the
+  // last STATUS read with READY high, fall_cycle the clk cycle of the first
+  // read with READY low.
+  localparam int FALL_READS_AFTER = 4;
+
+  logic [31:0] fall_status_before;
+  int          fall_reads_high;
+  longint      fall_cycle;
+
+  task automatic read_across_ready_fall(input bit alternate, input longint timeout_cycles, input string what);
+    logic [31:0] data;
+    logic [11:0] addr;
+    bit     low = 0;
+    bit     status_next = 1;
+    int     reads = 0;
+    int     after = 0;
+    real    previous_ns = 0.0;
+    longint deadline = cycle + timeout_cycles;
+    fall_status_before = '0;
+    fall_reads_high = 0;
+    while (after <= FALL_READS_AFTER && (low || cycle < deadline)) begin
+      addr = status_next ? ADDR_STATUS : ADDR_HOPS;
+      reg_read(addr, data);
+      reads++;
+      if (reads > 1 && u_apb.last_done_ns - previous_ns > 2.0 * pclk_period + 0.5)
+        fail($sformatf("%s: read %0d of the run came %0.1f ns after the one before it, not back to back",
+                       what, reads, u_apb.last_done_ns - previous_ns));
+      previous_ns = u_apb.last_done_ns;
+      if (status_next && !low && data[0] === 1'b0) begin
+        low = 1;
+        fall_cycle = cycle;
+      end
+      if (low) begin
+        if (data !== 32'h0)
+          fail($sformatf("%s: %s reads %08h in read %0d, at or after the first read with READY low",
+                         what, addr == ADDR_STATUS ? "STATUS" : "HOPS", data, reads));
+        after++;
+      end
+      else if (status_next) begin
+        fall_status_before = data;
+        fall_reads_high++;
+      end
+      status_next = alternate || low ? !status_next : 1'b1;
+    end
+    if (!low)
+      fail($sformatf("STATUS.READY never fell %s", what));
+  endtask
+
+  // rst_n alone while the reads run. It is asserted in the middle of the pclk
+  // cycle that begins phase edges after a completed read, so phases 0 and 1
+  // put the fall of READY at the two places that the reads' two-cycle rhythm
+  // allows.
+  task automatic core_reset_across_reads(input int phase, input bit alternate, input int frames_after,
+                                         input string what);
+    fork
+      read_across_ready_fall(alternate, 20000, what);
+      begin
+        repeat (2)
+          @(u_apb.served);
+        repeat (phase)
+          @(posedge pclk);
+        reset_at(1, 0, frames_after, reset_time($realtime + pclk_period / 2.0));
+      end
+    join
+  endtask
+
   task automatic wait_hop_inputs(input int hop);
     waiting_for = $sformatf("the inputs of hop %0d", hop);
     while (u_beams.taken < (hop + 1) * FRAMES_PER_HOP || u_reference.taken < (hop + 1) * FRAMES_PER_HOP)
@@ -633,7 +702,7 @@ module aec_tb;
   endtask
 
   function automatic longint hop_timeout();
-    return 4 * (case_pace > BURST_CYCLES ? case_pace : BURST_CYCLES) + 100000;
+    return 4 * (case_pace > HOP_SPACING_CYCLES ? case_pace : HOP_SPACING_CYCLES) + 100000;
   endfunction
 
   // snapshot windows, seen from the APB side as stalled writes
@@ -859,35 +928,38 @@ module aec_tb;
 
   // A clear through the CLEAR register between bursts or during one. The
   // sources stop first, because samples taken after phase A would already
-  // count as the new stream.
-  task automatic clear_through_register(input bit burst_running);
-    logic [31:0] data;
-    bit seen;
-    longint low_cycle;
+  // count as the new stream. The write to CLEAR starts at the same place in
+  // the clk cycle each time, so that between bursts READY falls a fixed
+  // number of pclk edges after it, and idle_cycles then moves the reads
+  // against that fall from one call to the next.
+  localparam int CLEAR_ALIGN_TRIES = 64;
+
+  task automatic clear_through_register(input bit burst_running, input bit alternate, input int idle_cycles);
     u_beams.stop();
     u_reference.stop();
     drop_allowed = 1;
     reg_write(ADDR_IRQ_ENABLE, IRQ_READY);
     reg_write(ADDR_IRQ_STATUS, IRQ_BURST | IRQ_READY);
+    for (int i = 0; i < CLEAR_ALIGN_TRIES; i++) begin
+      @(posedge pclk);
+      if ($realtime - clk_last_ns >= 7.5 && $realtime - clk_last_ns <= 9.5)
+        break;
+    end
     reg_write(ADDR_CLEAR, 32'h1);
     if (burst_running) begin
       expect_register(ADDR_CLEAR, 32'h1, 32'hFFFF_FFFF, "clear requested during a burst");
       expect_register(ADDR_STATUS, STATUS_READY, STATUS_READY, "clear requested during a burst");
     end
-    seen = 0;
-    low_cycle = cycle + hop_timeout();
-    while (cycle < low_cycle) begin
-      reg_read(ADDR_STATUS, data);
-      if (data[0] === 1'b0) begin
-        seen = 1;
-        break;
-      end
-    end
-    if (!seen)
-      fail("STATUS.READY never fell after the clear request");
-    low_cycle = cycle;
+    repeat (idle_cycles)
+      @(posedge pclk);
+    read_across_ready_fall(alternate, hop_timeout(), "after the clear request");
     wait_irq("the READY interrupt after the clear");
-    note($sformatf("clear: READY low for about %0d cycles", cycle - low_cycle));
+    if (fall_reads_high > 0)
+      note($sformatf("clear: STATUS read %08h up to the fall of READY, which stayed low for about %0d cycles",
+                     fall_status_before, cycle - fall_cycle));
+    else
+      note($sformatf("clear: the first read followed the fall of READY, which stayed low for about %0d cycles",
+                     cycle - fall_cycle));
     expect_register(ADDR_IRQ_STATUS, IRQ_READY, IRQ_READY, "after the clear");
     expect_register(ADDR_STATUS, STATUS_READY, STATUS_READY, "after the clear");
     expect_register(ADDR_CLEAR, 32'h0, 32'hFFFF_FFFF, "after the clear");
@@ -916,7 +988,7 @@ module aec_tb;
     start_case(case_hops, case_pace, 0, 1, 0, 1);
     serve_bursts(0, case_hops - 1);
     finish_outputs(frames_of(case_hops));
-    if (case_pace >= BURST_CYCLES && !u_output.stalled)
+    if (case_pace >= HOP_SPACING_CYCLES && !u_output.stalled)
       report_latency(0, case_hops - 1);
     if (name == "conference" || name == "virus")
       report_burst(MEASURED_HOP);
@@ -945,18 +1017,24 @@ module aec_tb;
     wait_ready(20000, seen);
     if (!seen)
       fail("STATUS.READY never rose after reset");
-    clear_through_register(0);
+    clear_through_register(0, 0, 0);
     u_output.restart(frames_of(case_hops), 0, 1);
     start_streams(frames_of(case_hops), case_pace, 0, 1);
     serve_bursts(0, case_hops - 1);
     finish_outputs(frames_of(case_hops));
-    if (case_pace >= BURST_CYCLES && !u_output.stalled)
+    if (case_pace >= HOP_SPACING_CYCLES && !u_output.stalled)
       report_latency(0, case_hops - 1);
     check_freeze_limit(0, case_hops - 1);
     for (int h = 0; h < case_hops; h++)
       any_freeze |= hop_freeze[h] != 0;
     if (!any_freeze)
       fail("no channel reported a freeze after the clear");
+
+    // a clear with the count and freeze flags of the last hop in STATUS,
+    // read with HOPS in turn from three pclk cycles after the write
+    if (hop_freeze[case_hops - 1] == 4'd0)
+      fail("no freeze flag set in the last hop, so the clear that follows does not test FREEZE");
+    clear_through_register(0, 1, 3);
   endtask
 
   localparam int STALL_HOPS = 6;
@@ -994,6 +1072,9 @@ module aec_tb;
 
     // first cycle after presetn, then every reset value
     expect_register(ADDR_ID, 32'h0AEC_0100, 32'hFFFF_FFFF, "first access after presetn");
+    note($sformatf("first access after presetn: %0d wait states", u_apb.last_waits));
+    if (u_apb.last_waits > 2)
+      fail($sformatf("the first access after presetn waited %0d pclk cycles, more than two", u_apb.last_waits));
     for (int i = 0; i < register_count; i++)
       expect_register(register_addr(i), register_reset(i), 32'hFFFF_FFFF, "reset value");
 
@@ -1096,11 +1177,17 @@ module aec_tb;
   localparam int STATUS_SWEEP_AFTER = 11;
   localparam int STATUS_LATE_EDGES = 6;
 
+  // The reads start 8 to 14 clk edges ahead of rst_n, a different distance
+  // in each of four successive points, so that the STATUS reads meet the
+  // fall of READY at each place in their four-cycle rhythm.
+  localparam int STATUS_READS_LEAD = 8;
+
   task automatic sweep_core_reset_in_status();
     logic [31:0] data;
     longint offer_cycle;
     bit ever_set = 0;
     bit ever_clear = 0;
+    int counted = 0;
     string text = "";
 
     note($sformatf("rst_n sweep: the burst interrupt of hop 0 rises %0d clk edges after its first output offer",
@@ -1118,10 +1205,21 @@ module aec_tb;
       while (u_output.first_offer_cycle[0] < 0)
         @(posedge clk);
       offer_cycle = u_output.first_offer_cycle[0];
-      while (cycle < offer_cycle + edges)
+      while (cycle < offer_cycle + edges - STATUS_READS_LEAD - 2 * (edges % 4))
         @(posedge clk);
       waiting_for = "nothing";
-      reset_at(1, 0, last ? 0 : frames_of(1), reset_time($realtime + 1.0));
+
+      // STATUS and HOPS read in turn, back to back, across the fall of READY
+      fork
+        read_across_ready_fall(1, 20000, "after rst_n at the end of a burst");
+        begin
+          while (cycle < offer_cycle + edges)
+            @(posedge clk);
+          reset_at(1, 0, last ? 0 : frames_of(1), reset_time($realtime + 1.0));
+        end
+      join
+      if (fall_status_before[31:16] != 16'd0)
+        counted++;
       interrupt_before = reset_during_irq;
       wait_ready(20000, seen);
       if (!seen)
@@ -1139,6 +1237,7 @@ module aec_tb;
       clear_irq(IRQ_BURST | IRQ_READY);
     end
     note($sformatf("rst_n sweep over the status handshake, IRQ_STATUS.BURST after each reset: %s", text));
+    note($sformatf("rst_n sweep: %0d resets with the hop count in STATUS up to the fall of READY", counted));
     if (!ever_set || !ever_clear)
       fail("the rst_n sweep did not reach both sides of the status handshake");
   endtask
@@ -1268,10 +1367,14 @@ module aec_tb;
     start_case(3, 0, 0, 1, 0, 1);
     serve_bursts(0, 0);
 
-    // core alone, in the middle of the burst of hop 1
+    // core alone, in the middle of the burst of hop 1, with STATUS read
+    // back to back across the fall of READY
     wait_cycles(INTO_BURST_CYCLES);
     note("rst_n alone in mid-traffic");
-    reset_pulse(1, 0, frames_of(3));
+    core_reset_across_reads(0, 0, frames_of(3), "after rst_n alone in mid-traffic");
+    note($sformatf("STATUS read %08h up to the fall of READY", fall_status_before));
+    if (fall_status_before[31:16] !== 16'd1)
+      fail($sformatf("STATUS read %08h ahead of rst_n, not the count of hop 0", fall_status_before));
     expect_register(ADDR_STATUS, 32'h0, STATUS_READY, "core in reset and clear");
     expect_configuration("after rst_n alone");
     expect_register(ADDR_IRQ_STATUS, 32'h0, IRQ_BURST, "after rst_n alone");
@@ -1323,6 +1426,13 @@ module aec_tb;
     reg_write(ADDR_IRQ_ENABLE, IRQ_BURST);
     serve_bursts(0, 0);
     finish_outputs(frames_of(1));
+
+    // core alone once more, one pclk cycle later against the reads
+    note("rst_n alone after the last hop");
+    core_reset_across_reads(1, 0, 0, "after rst_n alone after the last hop");
+    note($sformatf("STATUS read %08h up to the fall of READY", fall_status_before));
+    if (fall_status_before[31:16] !== 16'd1)
+      fail($sformatf("STATUS read %08h ahead of rst_n, not the count of hop 0", fall_status_before));
   endtask
 
   // presetn swept across the end of the snapshot hold, one point a hop.
@@ -1365,7 +1475,7 @@ module aec_tb;
       else begin
         if (point_count - sweep < pass_hops)
           pass_hops = point_count - sweep;
-        clear_through_register(0);
+        clear_through_register(0, 0, 1);
         u_output.restart(frames_of(pass_hops), 0, 1);
         start_streams(frames_of(pass_hops), 0, 0, 1);
       end
@@ -1514,7 +1624,7 @@ module aec_tb;
     note($sformatf("reference ahead: %0d beam frames and %0d reference samples taken",
                    u_beams.taken, u_reference.taken));
 
-    clear_through_register(0);
+    clear_through_register(0, 0, 0);
     lead = LEAD_BEAMS;
     u_output.restart(frames_of(case_hops), 0, 1);
     start_streams(frames_of(case_hops), case_pace, 0, 1);
@@ -1558,7 +1668,7 @@ module aec_tb;
     if (!seen)
       fail($sformatf("no snapshot hold seen for hop %0d", hops_before - 1));
     wait_cycles(INTO_BURST_CYCLES);
-    clear_through_register(1);
+    clear_through_register(1, 0, 0);
 
     u_output.restart(frames_of(case_hops), 0, 1);
     start_streams(frames_of(case_hops), case_pace, 0, 1);

@@ -100,7 +100,8 @@ package aec_tb_pkg;
   typedef enum int {EXPECT_A, EXPECT_B, EXPECT_EITHER} choice_t;
 
   localparam int HOP_LATENCY_LIMIT = 46080;
-  localparam int BURST_CYCLES = 45000;
+  // paced hops at least this far apart are held to the latency limit
+  localparam int HOP_SPACING_CYCLES = 46000;
   localparam int MEASURED_HOP = 33;
 
   // a core reset or a clear, and READY's way to its interrupt
