@@ -115,8 +115,8 @@ $(ROUTED): $(BUILD)/sums/route.sum
 
 route: $(ROUTED)
 
-# clock ECO: each SRAM's clock leaf and the register leaves sized on extracted parasitics,
-# with the resized cells routed again
+# clock ECO: each SRAM's clock leaf, the register leaves and the buffers below them sized on
+# extracted parasitics, with the resized cells routed again
 CLOCK_ECO = $(BUILD)/5_eco.odb
 $(BUILD)/sums/eco.sum: FORCE $(ROUTED)
 	$(call input_sum,$(ROUTED) flow/clock_eco.tcl flow/kit_resistances.tcl flow/sram_registers.tcl flow/fastroute.tcl constraints/*.sdc,)
@@ -145,41 +145,6 @@ $(FINAL): $(BUILD)/sums/final.sum
 
 final: $(FINAL)
 
-# Release 1.1: a metal-only ECO on the release 1.0 layout that centres the TopMetal1 straps on
-# the supply taps, then the final report and the merged GDS of its own build folder. ECO_START
-# can name another routed database of the same design.
-ECO = build/eco
-ECO_START ?= $(FINAL)
-ECO_START_SDC ?= $(dir $(ECO_START))6_final.sdc
-ECO_STRAPS = $(ECO)/straps.odb
-ECO_FINAL = $(ECO)/6_final.odb
-ECO_ORFS_RESULTS = $(ECO)/orfs/results/ihp-sg13g2/aec/base
-ECO_ORFS_LOGS = $(ECO)/orfs/logs/ihp-sg13g2/aec/base
-ORFS_ECO = $(subst WORK_HOME=$(CURDIR)/$(BUILD)/orfs,WORK_HOME=$(CURDIR)/$(ECO)/orfs,$(ORFS))
-.PHONY: eco-straps
-$(ECO)/sums/straps.sum: FORCE $(ECO_START)
-	$(call input_sum,$(ECO_START) $(ECO_START_SDC) eco/straps.tcl flow/fastroute.tcl,)
-
-$(ECO_STRAPS): $(ECO)/sums/straps.sum
-	ECO_DB_IN=$(ECO_START) ECO_DB_OUT=$@ ECO_SDC=$(ECO_START_SDC) ECO_DIR=$(ECO) AEC_FLOW=flow \
-	  $(PNR_RUN) eco/straps.tcl > $(ECO)/straps.log 2>&1 || { tail -20 $(ECO)/straps.log; exit 1; }
-	@grep '^strap eco: .*\(move\|stacks\|markers\|unchanged\)' $(ECO)/straps.log
-
-$(ECO_FINAL): $(ECO_STRAPS)
-	rm -rf $(ECO)/orfs
-	mkdir -p $(ECO_ORFS_RESULTS)
-	cp $(ECO_STRAPS) $(ECO_ORFS_RESULTS)/6_1_fill.odb
-	cp $(ECO_START_SDC) $(ECO_ORFS_RESULTS)/6_1_fill.sdc
-	$(ORFS_ECO) do-6_report do-gds
-	for f in 6_final.def 6_final.v 6_final.gds; do cp $(ECO_ORFS_RESULTS)/$$f $(ECO)/$$f; done
-	cp $(ECO_START_SDC) $(ECO)/6_final.sdc
-	cp $(ECO_ORFS_RESULTS)/6_final.odb $@
-	CHECK_STAGE=final CHECK_DB=$@ CHECK_SDC=$(FLOW_SDC) CHECK_REPORT=$(ECO)/final.setup.rpt \
-	  $(PNR_RUN) flow/check_stage.tcl > $(ECO)/final.check.log 2>&1 || { cat $(ECO)/final.check.log; exit 1; }
-	@tail -1 $(ECO)/final.check.log
-
-eco-straps: $(ECO_FINAL)
-
 # The check reads the committed constraints afresh on the stage's database.
 define stage_check
 	CHECK_STAGE=$(1) CHECK_DB=$(2) CHECK_SDC=$(FLOW_SDC) CHECK_REPORT=$(BUILD)/$(1).setup.rpt \
@@ -200,12 +165,10 @@ report: $(PLACED)
 early: $(PLACED)
 	signoff run -j 4 $(SIGNOFF_CONFIG) --early $(BUILD)/3_place.def --out build/signoff-early/early
 
-# floorplan targets on the placed design, or on the layout that FLOORPLAN_DEF names; the taps
-# are judged on their straps' centre lines with FLOORPLAN_CENTRED=1
+# floorplan targets on the placed design, or on the layout that FLOORPLAN_DEF names
 FLOORPLAN_DEF ?= $(BUILD)/3_place.def
-FLOORPLAN_CENTRED ?= 0
 check-floorplan: $(PLACED)
-	status=0; CHECK_DEF=$(FLOORPLAN_DEF) CHECK_STRAPS_CENTRED=$(FLOORPLAN_CENTRED) \
+	status=0; CHECK_DEF=$(FLOORPLAN_DEF) \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/check_floorplan.log 2>&1 || status=$$?; \
 	  grep '^floorplan' $(BUILD)/check_floorplan.log; exit $$status
 
@@ -284,7 +247,7 @@ sram-activity: $(PLACED)
 	done
 
 # The kit's extra DRC rules, which sign-off leaves out at this size, in flat mode on tiles of the
-# strap ECO's merged GDS that overlap by more than the rules' reach (20 um), so that the tiles run
+# final merged GDS that overlap by more than the rules' reach (20 um), so that the tiles run
 # side by side. Only markers that touch a tile itself are counted; those in its border belong to a
 # neighbour, which sees them with their whole context.
 .PHONY: drc-extra
@@ -296,10 +259,10 @@ DRC_EXTRA_BORDER_UM = 40
 DRC_EXTRA_JOBS ?= 6
 DRC_EXTRA_SECONDS = 14400
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-drc-extra: $(ECO_FINAL)
+drc-extra: $(FINAL)
 	rm -rf $(DRC_EXTRA)
 	mkdir -p $(DRC_EXTRA)
-	$(KLAYOUT_PYTHON) scripts/drc/tiles.py $(ECO)/6_final.gds $(DRC_EXTRA) $(DRC_EXTRA_COLUMNS) $(DRC_EXTRA_ROWS) $(DRC_EXTRA_BORDER_UM)
+	$(KLAYOUT_PYTHON) scripts/drc/tiles.py $(BUILD)/6_final.gds $(DRC_EXTRA) $(DRC_EXTRA_COLUMNS) $(DRC_EXTRA_ROWS) $(DRC_EXTRA_BORDER_UM)
 	cut -d' ' -f1 $(DRC_EXTRA)/tiles.txt | xargs -P $(DRC_EXTRA_JOBS) -I{} sh -c 'start=$$(date +%s); \
 	  timeout -s KILL $(DRC_EXTRA_SECONDS) klayout -b -r $(DRC_EXTRA_DECK) -rd input=$(DRC_EXTRA)/{}.gds -rd topcell={} \
 	    -rd report=$(DRC_EXTRA)/{}.lyrdb -rd threads=1 -rd run_mode=flat -rd log=$(DRC_EXTRA)/{}.log -rd no_recommended=false \
@@ -383,26 +346,25 @@ clock-check:
 	  grep '^clock tree' $$log || { tail -20 $$log; status=1; }; \
 	done; done; exit $$status
 
-# The whole level from the sources: the release 1.0 layout, the strap ECO on it and its GDS, the
-# sign-off command on the ECO's configuration and the project's own checks on the ECO's netlist
-# and layout. It fails unless the verdict is SIGNOFF PASS and every own check passes, and runs
-# every check however an earlier one ended. The power simulations need only the netlist, so they
-# run beside the sign-off command; their analyses wait for its parasitics.
+# The whole level from the sources: the layout and its GDS, the sign-off command and the
+# project's own checks on the final netlist and layout. It fails unless the verdict is SIGNOFF
+# PASS and every own check passes, and runs every check however an earlier one ended. The power
+# simulations need only the netlist, so they run beside the sign-off command; their analyses
+# wait for its parasitics.
 .PHONY: signoff
-SIGNOFF_RELEASE = signoff/aec_straps.toml
-FINAL_NETLIST = $(ECO)/6_final.v
+FINAL_NETLIST = $(BUILD)/6_final.v
 SIGNOFF_ARGS ?=
-SIGNOFF_SPEF = build/signoff/aec-straps/parasitics
+SIGNOFF_SPEF = build/signoff/aec/parasitics
 OWN_CHECKS = check-floorplan xcheck scan-shift sram-activity clock-check sram-lead power-compare proofs
-OWN_CHECK_ARGS = FLOORPLAN_DEF=$(ECO)/6_final.def FLOORPLAN_CENTRED=1 \
+OWN_CHECK_ARGS = FLOORPLAN_DEF=$(BUILD)/6_final.def \
   XCHECK_NETLIST=$(FINAL_NETLIST) SCAN_NETLIST=$(FINAL_NETLIST) SRAM_ACTIVITY_NETLIST=$(FINAL_NETLIST) \
-  CLOCK_DB=$(ECO_FINAL) LEAD_DB=$(ECO_FINAL) CLOCK_SPEF_DIR=$(SIGNOFF_SPEF) LEAD_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
-  POWER_NETLIST=$(FINAL_NETLIST) POWER_DB=$(ECO_FINAL) POWER_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef
-signoff: $(ECO_FINAL)
+  CLOCK_DB=$(FINAL) LEAD_DB=$(FINAL) CLOCK_SPEF_DIR=$(SIGNOFF_SPEF) LEAD_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+  POWER_NETLIST=$(FINAL_NETLIST) POWER_DB=$(FINAL) POWER_SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef
+signoff: $(FINAL)
 	@status=0; \
-	$(MAKE) --no-print-directory power-compare POWER_NETLIST=$(FINAL_NETLIST) POWER_DB=$(ECO_FINAL) POWER_ARGS=--simulate-only \
+	$(MAKE) --no-print-directory power-compare POWER_NETLIST=$(FINAL_NETLIST) POWER_DB=$(FINAL) POWER_ARGS=--simulate-only \
 	  > build/power-simulate.log 2>&1 & power=$$!; \
-	signoff run -j 8 $(SIGNOFF_RELEASE) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
+	signoff run -j 8 $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > build/signoff.log 2>&1 || status=1; \
 	tail -1 build/signoff.log; grep -q '^SIGNOFF PASS' build/signoff.log || status=1; \
 	wait $$power || { tail -5 build/power-simulate.log; echo "own check power-compare: simulation FAIL"; status=1; }; \
 	for check in $(OWN_CHECKS); do \
@@ -435,13 +397,13 @@ power-compare:
 	  --pnr "$(PNR_RUN)" --power-script $(POWER_SCRIPT) --db $(POWER_DB) --sdc $(FLOW_SDC) --libs "$(SLOW_LIBS)" --spef "$(POWER_SPEF)" \
 	  --out $(POWER_DIR) $(POWER_ARGS) | tee $(POWER_DIR)/summary.log
 
-# The chip's views of the block, all from the strap ECO's final database. Every session of the
+# The chip's views of the block, all from the final database. Every session of the
 # router reads one corner, since with several loaded the fast model takes the slow corner's
 # clock-to-output, and the timing models are written without the neighbours' driving cells.
 .PHONY: views
 VIEWS = $(BUILD)/views
-VIEWS_LAYOUT = $(ECO)
-VIEWS_FINAL = $(ECO_FINAL)
+VIEWS_LAYOUT = $(BUILD)
+VIEWS_FINAL = $(FINAL)
 VIEWS_WORK = $(VIEWS)/work
 VIEWS_COMMIT = $(shell git rev-parse --short HEAD)$(shell git diff --quiet HEAD -- 2>/dev/null || echo -modified)
 VIEWS_DATABASE_COMMIT ?= $(VIEWS_COMMIT)

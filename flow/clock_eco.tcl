@@ -1,5 +1,6 @@
-# Clock ECO on the routed database: each SRAM's clock leaf is sized again on extracted
-# parasitics at the slow corner, and the cells that change are legalized and routed again.
+# Clock ECO on the routed database: the register leaves, each SRAM's clock leaf and the tree's
+# buffers below the leaves are sized again on extracted parasitics at the slow corner, and the
+# cells that change are legalized and routed again.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -113,6 +114,33 @@ set block [ord::get_db_block]
 source $::env(AEC_FLOW)/sram_registers.tcl
 set registers [::aec::clock_registers]
 
+# each SRAM's own registers, and its margin to the nearer edge of the lead window
+set ::min_lead 0.2
+set ::max_lead 0.4
+set ::margin_aim 0.03
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+proc sram_registers {block registers} {
+  if {![info exists ::own_of]} {
+    set ::own_of [dict create]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "BLOCK"} continue
+      dict set ::own_of [$inst getName] [::aec::own_registers [$inst getName] $registers]
+    }
+  }
+  return $::own_of
+}
+proc lead_margins {block registers} {
+  set margins [dict create]
+  dict for {name own} [sram_registers $block $registers] {
+    set pin_time [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set times [lmap pin $own { get_property $pin arrival_max_rise }]
+    set low [expr {[tcl::mathfunc::min {*}$times] - $pin_time}]
+    set high [expr {[tcl::mathfunc::max {*}$times] - $pin_time}]
+    dict set margins $name [expr {min($low - $::min_lead, $::max_lead - $high)}]
+  }
+  return $margins
+}
+
 # The trunk's leaf buffers, each with the registers below it. An SRAM's leaf ends in the
 # buffer at its pin and is left to the SRAM's own sizing.
 set leaves [dict create]
@@ -189,6 +217,55 @@ for {set round 1} {$round <= 3} {incr round} {
     if {![llength $own]} { error "$name: no registers found around the SRAM" }
     lassign [::aec::size_sram_leaf $name $leaf_buffer $pin_buffer $own 0.3 {}] masters early late
     puts [format "clock eco: %s by %s, %d registers lead by %.3f to %.3f ns" $name $masters [llength $own] $early $late]
+  }
+
+  # Buffers below the leaves. Where an SRAM's own registers spread almost as wide as the lead
+  # window, the tree builder's buffers above the registers at the binding edge are sized a
+  # step at a time (smaller for the earliest, larger for the latest), the upper ones first. A
+  # smaller buffer at the bottom loads its parent less and so can make its siblings earlier.
+  # A size is kept only if it widens that SRAM's margin and takes no other SRAM's margin below
+  # its own or the aim.
+  dict for {name own} [sram_registers $block $registers] {
+    set margins [lead_margins $block $registers]
+    if {[dict get $margins $name] >= $::margin_aim} continue
+    set pin_time [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set leads [lmap pin $own { expr {[get_property $pin arrival_max_rise] - $pin_time} }]
+    set low [tcl::mathfunc::min {*}$leads]
+    set high [tcl::mathfunc::max {*}$leads]
+    set early [expr {$low - $::min_lead <= $::max_lead - $high}]
+    set drivers {}
+    foreach pin $own lead $leads {
+      if {$early ? $lead > $low + 0.01 : $lead < $high - 0.01} continue
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+      while {[string match clkbuf_* [get_full_name $driver]] && [get_property $driver ref_name] in $buffer_masters} {
+        lappend drivers [get_full_name $driver]
+        set input [get_pins [get_full_name $driver]/A]
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]]
+      }
+    }
+    foreach driver [lsort -unique $drivers] {
+      set master [get_property [get_cells $driver] ref_name]
+      set index [lsearch -exact $buffer_masters $master]
+      set best $master
+      set best_margins $margins
+      foreach candidate [expr {$early ? [lreverse [lrange $buffer_masters 0 $index-1]] : [lrange $buffer_masters $index+1 end]}] {
+        replace_cell $driver $candidate
+        if {[get_property [get_pins $driver/X] slew_max_rise] > 0.3} break
+        set trial [lead_margins $block $registers]
+        set better [expr {[dict get $trial $name] > [dict get $best_margins $name] + 0.001}]
+        dict for {other margin} $trial {
+          if {$other ne $name && $margin < min([dict get $margins $other], $::margin_aim)} { set better 0 }
+        }
+        if {!$better} break
+        set best $candidate
+        set best_margins $trial
+      }
+      replace_cell $driver $best
+      set margins $best_margins
+      if {$best ne $master} {
+        puts [format "clock eco: %s, %s from %s to %s, margin %.3f ns" $name $driver $master $best [dict get $margins $name]]
+      }
+    }
   }
 
   set changed {}

@@ -12,12 +12,12 @@ set die_width [ord::dbu_to_microns [[$block getDieArea] dx]]
 set core_x0 [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 
 # The supply taps sit at x = W(2i+1)/8 on the centre line. TopMetal1 straps repeat every W/48,
-# so each VDD strap has its east edge on a tap and its VSS twin lies one width and one space
-# east. The offset counts to a strap's centre line.
+# so each VDD strap is centred on a tap and its VSS twin lies one width and one space east.
+# The grid takes the offset to a strap's centre line.
 set top_width 10.0
 set top_space 5.0
 set top_pitch [expr {$die_width / 48.0}]
-set top_offset [expr {fmod($die_width / 8.0 - $top_width / 2.0 - $core_x0, $top_pitch)}]
+set top_offset [expr {fmod($die_width / 8.0 - $core_x0, $top_pitch)}]
 
 # Metal5 straps run the length of the strip between the cell rails and cross the SRAMs' Metal4
 # supply pins. They stay under 1.4 um wide, since a wider Metal5 needs two cuts in every via and

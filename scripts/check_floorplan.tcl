@@ -1,6 +1,5 @@
 # Holds the placed design and the flow's settings to the floorplan targets of the plan.
-# Run from the project root; CHECK_DEF names another layout than the placed one, and
-# CHECK_STRAPS_CENTRED=1 judges the supply taps on their straps' centre lines.
+# Run from the project root; CHECK_DEF names another layout than the placed one.
 set def build/flow/3_place.def
 if {[info exists ::env(CHECK_DEF)]} {
   set def $::env(CHECK_DEF)
@@ -354,7 +353,6 @@ verdict [expr {$chained == $scan_flops && $scan_flops > 0}] "$chained of $scan_f
 
 # supply taps against the grid and the locked limits
 set grid [um [[ord::get_db_tech] getManufacturingGrid]]
-set centred [expr {[info exists ::env(CHECK_STRAPS_CENTRED)] && $::env(CHECK_STRAPS_CENTRED)}]
 set file [open $signoff]
 set text [read $file]
 close $file
@@ -378,16 +376,9 @@ foreach name {VDD VSS} {
     }
     set near [expr {abs($x - $planned) <= ($name eq "VDD" ? 0.5 : 20.0) && abs($y - $die_height / 2.0) <= 0.5}]
     verdict [expr {$on_strap && $near}] [format "%s tap %d at (%.2f, %.2f) on a strap of 10 um, planned x %.2f" $name $index $x $y $planned]
-
-    # The frozen flow's straps end at the taps; the strap ECO centres them, so the centre line
-    # is judged on the ECO's layout.
     if {$on_strap} {
-      set message [format "%s tap %d %.3f um from its strap's centre line (grid %.3f um)" $name $index $off_centre $grid]
-      if {$centred} {
-        verdict [expr {abs($off_centre) <= $grid}] $message
-      } else {
-        puts "floorplan NOTE $message, not judged on the frozen flow's layout"
-      }
+      verdict [expr {abs($off_centre) <= $grid}] \
+        [format "%s tap %d %.3f um from its strap's centre line (grid %.3f um)" $name $index $off_centre $grid]
     }
     incr index
   }
