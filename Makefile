@@ -305,10 +305,12 @@ engine-stalls:
 .PHONY: proofs
 PROOFS = pass_return_shift:pass_return:pass pass_return_stale:pass_return:fail \
   seq_pass_channel:seq:pass seq_pass_clear:seq:fail \
-  fft_operand_load:fft:pass fft_operand_drop:fft:fail
+  fft_operand_load:fft:pass fft_operand_drop:fft:fail \
+  twiddle_quadrant:twiddle:pass twiddle_sign:twiddle:fail
 PROOF_RTL_pass_return = rtl/aec_pass_return.sv
 PROOF_RTL_seq = rtl/aec_seq.sv
 PROOF_RTL_fft = rtl/aec_fft.sv rtl/aec_fft_butterfly.sv rtl/aec_fft_twiddle.sv
+PROOF_RTL_twiddle = $(PROOF_RTL_fft)
 PROOF_SECONDS = 1800
 PROOF_DIR = $(CHECKS)/proofs
 proof_field = $(word $(2),$(subst :, ,$(1)))

@@ -312,7 +312,7 @@ draws gave these results (``--only design,bench,coverage,mutants``):
      - Result
      - Limit
    * - mutants caught, all modules
-     - 26 of 30 (86.7%), one more proved equivalent
+     - 25 of 30 (83.3%), pending with a 'tool:' reason
      - 26 of 30
    * - mutants caught, control logic
      - 16 of 20 (80%), two more proved equivalent
@@ -334,7 +334,12 @@ run of commit 2358c49 gave the same mutant and coverage figures.
 Mutant 11 (the snapshot guard one cycle shorter) is caught by
 ``+test=snapshot``, which judges each hop to the ``clk`` cycle of the
 interface document's Snapshot hold. The survivors of the draw over all
-modules are 19, 21, 28 and 29.
+modules are 16, 19, 21, 28 and 29. Sign-off proved mutant 16 equivalent
+and drew another in its place on the RTL before the status read decode was
+gated with READY. On the current RTL its proof stops undecided at its CPU
+limit, so the mutant counts as a survivor and the draw misses its bar by
+one. The miss stands in ``signoff/pending`` with a 'tool:' reason, and the
+project's own proof below stands in for the command's.
 
 .. list-table::
    :header-rows: 1
@@ -342,6 +347,10 @@ modules are 19, 21, 28 and 29.
    * - Mutant
      - Change
      - Answer
+   * - 16
+     - the twiddle table's imaginary part takes the third quadrant's
+       value from the second (``index[6]`` stuck at 0 in that compare)
+     - proof on the transform engine, below
    * - 19
      - ``aec_pass_return`` shifts its entries with one waiting
      - proof on the module, below
@@ -459,7 +468,16 @@ count of the twelve runs.
   stall input tied off, where the mutants equal the design, so they are not
   kept.
 
-Mutants 19, 21 and 29 change no output and no SRAM pin:
+Mutants 16, 19, 21 and 29 change no output and no SRAM pin:
+
+* Mutant 16 changes the twiddle table only at indices of 192 and above.
+  The engine forms the index from its operand registers, and no value of
+  them gives more than 186. A proof on ``aec_fft`` (``make proofs``,
+  SymbiYosys with ``smtbmc`` and yices, closed by induction at depth 4)
+  takes every input free after a reset in the first cycle and shows that
+  the design's table and the mutant's give the same value at the index
+  that the engine forms in every cycle. The same harness fails on a second
+  patch that inverts the first quadrant's imaginary part.
 
 * Mutant 19 makes ``aec_pass_return`` shift its entries when a return
   arrives in the cycle of a take with none waiting, as it does with two
