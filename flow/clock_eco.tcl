@@ -76,8 +76,9 @@ proc spread {leaves} {
   format "registers from %.3f to %.3f ns (%.3f ns)" $low $high [expr {$high - $low}]
 }
 
-proc resize_routed {block changed} {
-  # only the resized cells move: the rest stays locked while they are legalized
+# An edit script, run once the incremental route has started, may add cells; it returns them.
+proc resize_routed {block changed {edit {}}} {
+  # only the resized and added cells move: the rest stays locked while they are legalized
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -88,6 +89,9 @@ proc resize_routed {block changed} {
   }
   source $::env(AEC_FLOW)/fastroute.tcl
   global_route -start_incremental
+  if {$edit ne ""} {
+    lappend changed {*}[uplevel #0 $edit]
+  }
   detailed_placement
   foreach inst $locked { $inst setPlacementStatus PLACED }
   foreach cell $changed {
@@ -151,6 +155,39 @@ foreach inst [$block getInsts] {
   dict set leaves $inst $sinks
 }
 puts "clock eco: [dict size $leaves] register leaves"
+
+# Signal drivers whose slew on the extracted layout is over the repair's aim (the library's
+# 2.507 ns less the flow's 20% margin) get a buffer beside them. Placement estimates carry less
+# wire resistance than the layout, so a weak driver on a long wire can pass the repair and
+# still miss the limit once routed.
+set slew_aim 2.006
+extract $::env(ECO_DIR)/slew.spef
+set slow_drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $slew_aim} {
+      lappend slow_drivers $iterm
+      puts [format "clock eco: %s drives %s at %.3f ns" [get_full_name $pin] [$net getName] \
+        [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+    }
+  }
+}
+if {[llength $slow_drivers]} {
+  resize_routed $block {} {
+    set added {}
+    foreach iterm $slow_drivers {
+      lassign [[$iterm getInst] getLocation] x y
+      set buffer [insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_buffer -net_name slew_net]
+      lappend added [$block findInst [get_full_name $buffer]]
+    }
+    set added
+  }
+}
 
 set leaf_masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 for {set round 1} {$round <= 3} {incr round} {
