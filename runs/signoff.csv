@@ -2,19 +2,19 @@ name,figure,value
 aec,bench_burst_end_ns,1.74616e+07
 aec,bench_burst_start_ns,1.69655e+07
 aec,bench_hop_latency_cycles,33673
-aec,cell_area_um2,1.10394e+06
+aec,cell_area_um2,1.10531e+06
 aec,core_area_um2,1.07245e+07
 aec,die_area_um2,1.08564e+07
 aec,excepted_endpoints,41904
 aec,exceptions,11
-aec,hold_slack_ns,0.05143
+aec,hold_slack_ns,0.066598
 aec,max_delays_ns,50.85
 aec,period_ns,10.85
-aec,power_mw,58.0186
-aec,setup_slack_ns,0.337295
-aec,synth_cells,62539
+aec,power_mw,57.7415
+aec,setup_slack_ns,0.420327
+aec,synth_cells,62362
 aec,timed_endpoints,69245
-aec,wire_length_um,5.22584e+06
+aec,wire_length_um,5.17167e+06
 aec-straps,bench_burst_end_ns,1.74616e+07
 aec-straps,bench_burst_start_ns,1.69655e+07
 aec-straps,bench_hop_latency_cycles,33673
