@@ -130,9 +130,10 @@ Budgets
      - The project's clock script measures every sink; the taps are given as
        power sources.
      - ``make clock-check`` on the final layout, every mode at both corners
-       (*open*: 2.514 ns and 0.714 ns at the slow corner on the final
-       layout, skew over the 0.6 ns limit);
-       sign-off's IR check fed at the four taps
+       (release 1.2: 2.807 ns and 0.462 ns at the slow corner, 1.289 ns and
+       0.250 ns at the fast corner, within the limits); sign-off's IR check
+       fed at the four taps (release 1.2: 0.43% on VDD and 0.61% on VSS,
+       7.37 mV)
    * - B3
      - A lane does not fit the channel under its cluster.
      - medium
@@ -145,9 +146,10 @@ Budgets
        and need about 1 ns of hold.
      - medium
      - Each SRAM clock pin is clocked 0.2 to 0.4 ns ahead of its registers.
-     - slow and fast timing after the tree (met in every mode);
-       ``make sram-lead`` (*open*: no SRAM within the window on the final
-       layout)
+     - slow and fast timing after the tree (release 1.2: met in every mode,
+       hold +0.067 ns); ``make sram-lead`` on sign-off's parasitics
+       (release 1.2: all 14 SRAMs lead their registers by 0.211 to
+       0.387 ns)
    * - B5
      - 124 pins do not fit a 60 um gap with halos.
      - low
@@ -224,7 +226,7 @@ against the requirements alone.
      - high
      - Hold repaired with 0.16 ns; the ECO runs before sign-off timing.
      - sign-off slack on the ECO database, every mode at both corners
-       (hold +0.051 ns, release run of commit 2358c49)
+       (hold +0.067 ns, release 1.2 run of commit a898852)
    * - C2
      - The read budget leaves out clock OCV where an SRAM and its capture
        registers split at the root.
@@ -238,14 +240,16 @@ against the requirements alone.
        no repeater.
      - medium
      - The north run is 731 um by design; slew is limited by Liberty.
-     - sign-off electrical (passed, release run of commit 2358c49)
+     - sign-off electrical (passed in the release 1.2 run; its first run
+       had one data net over the slew limit, which the clock ECO now
+       buffers)
    * - C4
      - The ECO's legalization and partial routing can leave shorts or
        antenna faults, and its loop may stop unsettled.
      - medium
      - Fillers removed and placed again, antennas checked each round.
-     - sign-off routing, antenna and DRC (passed, release run of commit
-       2358c49)
+     - sign-off routing, antenna and DRC (passed, release 1.2 run of commit
+       a898852)
    * - C5
      - Hold on scan paths across trunks in shift mode.
      - medium

@@ -14,11 +14,7 @@ Views
 -----
 
 ``make views`` builds every view into ``build/flow/views`` from the final
-database of release 1.1, the strap ECO (``build/eco``), which centres the
-TopMetal1 straps on the supply taps. ``make views VIEWS_LAYOUT=build/flow
-VIEWS_FINAL=build/flow/6_final.odb`` builds them from the release 1.0
-database, which the figures below come from unless they name release 1.1.
-Nothing of it is committed.
+database. Nothing of it is committed.
 
 .. list-table::
    :header-rows: 1
@@ -125,10 +121,10 @@ Supply
 The block's grid uses Metal1 rails, Metal5 straps and TopMetal1 straps.
 Supply enters only at four taps per rail, evenly spaced along the long axis at
 ``x = W (2i + 1) / 8`` on the centre line (``signoff/aec.limits.toml``,
-``power.sources``). Each tap lies on the east edge of a 10 um TopMetal1 strap
-of its net, and the abstract's supply pin is the 10 x 10 um square of that
-strap centred on the tap's height. The chip's TopMetal2 lands on these
-squares and nowhere else.
+``power.sources``). Each tap lies on the centre line of a 10 um TopMetal1
+strap of its net, and the abstract's supply pin is the 10 x 10 um square of
+that strap centred on the tap. The chip's TopMetal2 lands on these squares
+and nowhere else.
 
 .. list-table::
    :header-rows: 1
@@ -138,42 +134,29 @@ squares and nowhere else.
      - Pin square on TopMetal1, centre (um)
    * - VDD
      - x = 915.84, 2,747.52, 4,579.20, 6,410.88 at y = 740.88
-     - x = 910.84, 2,742.52, 4,574.20, 6,405.88 at y = 740.88
+     - the same
    * - VSS
      - x = 930.84, 2,762.52, 4,594.20, 6,425.88 at y = 740.88
-     - x = 925.84, 2,757.52, 4,589.20, 6,420.88 at y = 740.88
-
-Release 1.1, the strap ECO, centres every strap on its tap. Its abstract's
-pin squares are then centred on the taps themselves (VDD 910.84 to
-920.84 um and VSS 925.84 to 935.84 um in x for the first taps, 735.88 to
-745.88 um in y; each further square 1,831.68 um east of the one before).
-Its netlist, signal pins, pin order and outline are those of release 1.0.
-Its sign-off figures that differ from release 1.0 are setup slack
-+0.400 ns, hold slack +0.044 ns, clock insertion 2.822 ns and skew
-0.437 ns at the slow corner (1.289 ns and 0.232 ns at the fast corner),
-SRAM leads of 0.201 to 0.383 ns and virus power 58.08 mW; sign-off's
-static drop is 0.42% on VDD and 0.62% on VSS, as in release 1.0. Its views
-read a drop of 6.985 mV on each rail at 51.39 mW (8.73 mV at 1.25 times,
-36.4% of the 24 mV), at x = 3,749 um and y = 472 um, against 6.96 mV in
-release 1.0; the map is in the release 1.1 run record.
+     - the same
 
 The abstract blocks Metal1 to Metal5 and TopMetal1 over the whole outline.
 TopMetal2 is left to the chip. The chip may route TopMetal2 over the block
 and must not place vias onto TopMetal1 other than at the pin squares.
 
 The abstract carries antenna figures for the chip's own antenna check. Every
-input pin that reaches a gate gives its gate area (0.109 to 1.451 um2), and
-every output pin and the 28 inputs that carry a protection diode give their
+input pin that reaches a gate gives its gate area (0.109 to 1.934 um2), and
+every output pin and the 30 inputs that carry a protection diode give their
 diffusion area, with the metal area of each layer of the wire inside the
-block. ``apb_addr[1:0]`` reach no gate. The figures come from the views of
-commit 2358c49.
+block. ``apb_addr[1:0]`` reach no gate.
+
 Density rules belong to the chip and are checked after its fill, with the
 block in place. The block's sign-off does not check them. Sign-off checks
 the kit's main DRC rules. The kit's extra rules, which sign-off leaves out
-at this size, were run on the release layout in 16 overlapping tiles
-(``make drc-extra``) and found no marker, the metal that meets the SRAMs'
-pins included (``runs/2026-12-25-after-release.rst``). The SRAMs' own
-layout is the kit's and was not checked with them.
+at this size, found no marker on the release 1.0 layout in 16 overlapping
+tiles (``make drc-extra``, ``runs/2026-12-25-after-release.rst``), the metal
+that meets the SRAMs' pins included. They have not been run on the release
+1.2 layout. The SRAMs' own layout is the kit's and was not checked with
+them.
 
 The static drop inside the block is held to 24 mV per rail at 1.25 times the
 virus power (2% of 1.2 V). The chip's own drop to the taps adds to it, so
@@ -196,29 +179,29 @@ derates.
      - SRAM clock pins
      - Skew over every sink
    * - ``clk``, slow
-     - 2.358 to 2.787 ns (2.671)
-     - 2.358 to 2.424 ns
-     - 0.429 ns
+     - 2.335 to 2.799 ns (2.662)
+     - 2.335 to 2.407 ns
+     - 0.464 ns
    * - ``clk``, typical
-     - 1.521 to 1.820 ns (1.738)
-     - 1.521 to 1.589 ns
-     - 0.299 ns
+     - 1.513 to 1.837 ns (1.740)
+     - 1.513 to 1.589 ns
+     - 0.324 ns
    * - ``clk``, fast
-     - 1.040 to 1.264 ns (1.202)
-     - 1.040 to 1.111 ns
-     - 0.225 ns
+     - 1.034 to 1.283 ns (1.210)
+     - 1.034 to 1.118 ns
+     - 0.249 ns
    * - ``pclk``, slow
-     - 0.842 to 0.946 ns (0.917)
+     - 0.679 to 0.715 ns (0.707)
      -
-     - 0.104 ns
+     - 0.036 ns
    * - ``pclk``, typical
-     - 0.542 to 0.608 ns (0.599)
+     - 0.442 to 0.475 ns (0.466)
      -
-     - 0.065 ns
+     - 0.033 ns
    * - ``pclk``, fast
-     - 0.373 to 0.423 ns (0.418)
+     - 0.307 to 0.338 ns (0.327)
      -
-     - 0.051 ns
+     - 0.031 ns
 
 Port budgets
 ------------
@@ -241,28 +224,28 @@ routed block, setup at the slow corner and hold at the fast corner.
    * - Beams (``beam_*``)
      - north
      - 4.9 ns on ``clk``
-     - +1.655 ns
-     - +0.109 ns
+     - +1.224 ns
+     - +0.228 ns
    * - Reference (``ref_*``)
      - south
      - 4.3 ns on ``clk``
-     - +3.522 ns
-     - +0.132 ns
+     - +3.000 ns
+     - +0.222 ns
    * - Output (``out_*``)
      - south
      - 4.9 ns on ``clk``
-     - +1.751 ns
-     - +0.165 ns
+     - +1.373 ns
+     - +0.107 ns
    * - APB, ``irq``
      - west
      - 10 ns on ``pclk``
-     - +4.216 ns
-     - +0.148 ns
+     - +5.418 ns
+     - +0.153 ns
    * - Scan ports
      - west
      - 4.34 ns (func), 16 ns (test)
-     - +2.142 ns (``scan_in``)
-     - +0.094 ns (``scan_in``)
+     - +1.858 ns (``scan_in``)
+     - +0.211 ns (``scan_in``)
 
 Resets
 ------
@@ -335,54 +318,34 @@ Power
      - Power
      - Source
    * - Conference burst, slow, extracted
-     - 37.37 mW
+     - 40.92 mW
      - ``make power-compare``
    * - Virus burst, slow, extracted
-     - 42.09 mW
+     - 41.81 mW
      - ``make power-compare``
    * - Memory clear, slow, extracted
-     - 13.47 mW
+     - 13.57 mW
      - ``make power-compare``
    * - Virus burst, typical, extracted
-     - 51.33 mW
+     - 51.11 mW
      - ``make views`` (``reports/ir.rpt``)
    * - Virus burst, typical, sign-off's own simulation and extraction
-     - 58.02 mW
+     - 57.74 mW
      - the release run (sign-off's ``power`` check); its static drop is
-       0.42% on VDD and 0.62% on VSS
+       0.43% on VDD and 0.61% on VSS
 
-Sign-off's ``power`` check splits the virus burst at the typical corner as
-follows. Release 1.1 re-routes signal wires only, so its split differs in
-the switching power of those wires.
+The conference burst is one in which every channel adapts, measured over
+the same 45,721 cycles as the virus burst. Sign-off's ``power`` check splits
+the virus burst at the typical corner into 16.32 mW in the clock network,
+24.08 mW in the registers, 11.61 mW in combinational logic and 5.74 mW in
+the SRAMs (leakage of 0.03 mW within the parts).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part
-     - Release 1.0 (2358c49)
-     - Release 1.1 (f2a1175)
-   * - Clock network
-     - 15.98 mW
-     - 15.98 mW
-   * - Registers
-     - 24.22 mW
-     - 24.23 mW
-   * - Combinational logic
-     - 12.08 mW
-     - 12.14 mW
-   * - SRAMs
-     - 5.73 mW
-     - 5.73 mW
-   * - Total, leakage (0.03 mW) within the parts
-     - 58.02 mW
-     - 58.08 mW
-
-The static drop at the virus power at the typical corner (51.33 mW), fed
-at the four taps alone, is 6.96 mV on both VDD and VSS. At 1.25 times that
-power it is 8.70 mV on each rail, that is 36% of the block's 24 mV. The
-largest drop lies in the channel between the second and third taps, near
-x = 3,749 um and y = 470 um, where the lane's logic is densest. These figures rest on
-one simulated burst and its net activity.
+The static drop at the virus power at the typical corner (51.11 mW), fed
+at the four taps alone, is 7.29 mV on VDD and 7.25 mV on VSS. At 1.25 times
+that power it is 9.11 mV on the worse rail, that is 38% of the block's
+24 mV. The largest drop lies in the channel between the second and third
+taps, near x = 3,729 um and y = 677 um, where the lane's logic is densest.
+These figures rest on one simulated burst and its net activity.
 
 Timing models
 -------------
@@ -394,24 +357,23 @@ constraints, from the extracted layout at its corner. Each model comes from
 a session that loads only its own corner's libraries and parasitics,
 because with several corners loaded the fast model takes the slow corner's
 clock-to-output and would hide hold misses at the chip (``out_valid``
-comes out at 3.970 ns in the slow model and 1.741 ns in the fast one). The
-table of an output
-counts the port's own wire as the pin's capacitance (0.299 pF on
-``apb_rdata[0]``, which ends in a long wire from its port buffer), and the
-timer adds the chip's load to it. ``make views-compare`` reads seven ports'
-arcs from each model, at zero slew on the clock port and 0.01 pF of load,
-and times the same arcs on the layout with the constraints that the model
-was written from. On the views of the release build
-(``runs/2026-12-25-after-release.rst``):
+comes out at 3.448 ns in the slow model and 1.527 ns in the fast one). The
+table of an output counts the port's own wire as the pin's capacitance
+(0.105 pF on ``apb_rdata[0]``, which ends in a long wire from its port
+buffer), and the timer adds the chip's load to it. ``make views-compare``
+reads seven ports' arcs from each model, at zero slew on the clock port and
+0.01 pF of load, and times the same arcs on the layout with the constraints
+that the model was written from. On the views of release 1.2 (its run
+record):
 
 * setup and hold of every input equal the layout's less the clock
   uncertainty (0.33 ns and 0.6 ns setup, 0.05 ns hold), to 1 ps. The model
   leaves the uncertainty to the chip and keeps the 5% derates in these
   constraints;
 * the clock-to-output arcs leave the 5% derates out. At the slow corner the
-  late arcs come out 0.196 to 0.244 ns earlier than the layout's and the
-  early arcs 0.128 to 0.198 ns later (0.085 to 0.094 ns either way at the
-  fast corner). Timed without derates, the two agree to 3 ps.
+  late arcs come out 0.172 to 0.201 ns earlier than the layout's and the
+  early arcs 0.081 to 0.184 ns later (0.033 to 0.083 ns either way at the
+  fast corner).
 
 The chip must therefore add its own uncertainty on the block's inputs and
 its OCV on the block's clock-to-output arcs. The models leave out the test
@@ -429,17 +391,17 @@ Sources of the figures
      - Run
    * - Outline, taps, budgets, resets, test modes
      - the specification and the locked limits
-   * - Pins, supply pin squares, clocks, port slacks, IR drop, typical power
-     - ``make views`` on the build of the release run, commit 2358c49
-       (``runs/2026-12-24-release.rst``)
+   * - Pins, supply pin squares, antenna figures, clocks, port slacks, IR
+       drop, typical power
+     - ``make views`` on the build of the release 1.2 run, commit a898852
+       (``runs/2026-12-26-release-1.2.rst``)
    * - Timing models against the layout
-     - ``make views-compare`` on the views of the release build
-       (``runs/2026-12-25-after-release.rst``)
+     - ``make views-compare`` on the same views
    * - SPEF against sign-off's
      - ``make views`` on the layout of commit 2e4b39b
-       (``runs/2026-12-24-views.rst``); not repeated on the release build
+       (``runs/2026-12-24-views.rst``); not repeated since
    * - Chains
-     - ``make check-floorplan`` in the release run
-   * - Conference, virus and clear power
-     - ``make power-compare`` in the release run, on sign-off's slow-corner
-       SPEF
+     - ``make check-floorplan`` in the release 1.2 run
+   * - Conference, virus and clear power; sign-off's power split and drop
+     - ``make power-compare`` and the sign-off command in the release 1.2
+       run, on sign-off's slow-corner SPEF

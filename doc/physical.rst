@@ -106,45 +106,13 @@ lands on the square of the strap at the tap's height, and the sign-off
 configuration feeds the static drop analysis at exactly these points
 (``power.sources``).
 
-The plan centres each strap on its tap: the VDD strap of the first tap
-spans 910.84 to 920.84 um and its VSS twin 925.84 to 935.84 um. The frozen
-flow does not draw them so. Its grid script counts the
-offset to the strap's west edge plus half a width, while the grid tool takes
-an offset to the centre line, so in the release 1.0 layout every strap ends
-at its tap (905.84 to 915.84 um for the first). A layout rebuilt with the
-offset corrected moved the clock (register spread 0.340 ns and three SRAMs
-outside the lead window, flow extraction), so the straps are centred by a
-metal-only ECO on the routed release 1.0 database instead
-(``eco/straps.tcl``, ``make eco-straps``):
-
-* every TopMetal1 strap moves 5 um east, with its supply pin shape, and the
-  pattern keeps its pitch of W/48, width 10 um and space 5 um;
-* the Metal5 straps, which the grid trims at the outer TopMetal1 straps of
-  their net, move their ends with those;
-* every crossing of a moved strap with a rail or a Metal5 strap of its net
-  gets its via stack again, with the grid's own via arrays and the Metal5
-  pad under each rail stack's TopVia1. Where a rail ends under a strap the
-  arrays are cut down to the overlap, as the grid does. Nine VSS stacks
-  beside ``u_spec`` drop out, since the moved strap no longer meets the
-  rails that end there, and one is cut down to 5 um;
-* the signal nets that the new stacks cut, as the router's own check finds
-  them, lose their wires and are routed again incrementally, with antenna
-  violations cured by metal alone. The clock nets among them keep the
-  guides of their released global routes, so that each takes its released
-  path and only steps round the new stacks. No cell is added, removed,
-  resized or moved, and the script fails otherwise;
-* the upper nets of one gated lane branch
-  (``clk_trunk_g_lane_0_u_gate_u_cell_e_w_w_e_1_1``) are routed again at
-  three times the width and spacing, which delays its registers by a few
-  picoseconds and holds the SRAM leads of ``u_coef5`` and ``u_coef7`` within
-  their window.
-
-The grid tool itself cannot redo the stacks on the routed design, since it
-treats the signal wires and the placed cells' pins as obstructions and
-leaves every rail stack out. The ECO has its own sign-off configuration
-(``signoff/aec_straps.toml``) with the same limits and a frozen table that
-starts from the release 1.0 layout. It passes sign-off with every own
-check, and it is release 1.1 (run record of release 1.1).
+Each strap is centred on its tap: the VDD strap of the first tap spans
+910.84 to 920.84 um and its VSS twin 925.84 to 935.84 um. The grid tool
+takes the strap offset to the centre line, and the floorplan check measures
+every tap against its strap's centre line on the placed and the final
+layout. Releases 1.0 and 1.1 were drawn with the straps ending at the taps
+and then moved by a metal-only ECO (``eco/straps.tcl`` and
+``signoff/aec_straps.toml``, run at commit f2a1175 only).
 
 Scan
 ----
@@ -213,9 +181,19 @@ Placement estimates of the clock wires differ from the extracted layout by
 up to 0.1 ns a leaf, which is half the lead window. A clock ECO on the routed
 database therefore extracts the layout with the kit's resistances and the slow corner's
 capacitance, sizes the register leaves again for
-the time that every leaf comes nearest to, sizes each SRAM's two cells
-again, legalizes the resized cells with every other cell locked and routes
-their nets again. It repeats this up to three times, until no cell changes.
+the time that every leaf comes nearest to, and sizes each SRAM's two cells
+again. Sizing the SRAM's own leaf cannot mend a window whose registers
+spread almost as wide as the window, which happens where one group of them
+hangs under a leaf that arrives early or late for that SRAM. For an SRAM
+with less than 30 ps to either edge, the ECO therefore sizes the tree
+builder's buffers above the registers at the binding edge, a step at a time
+and the upper ones first (smaller for early registers, larger for late
+ones). It keeps a size only where that SRAM's margin grows and no other
+SRAM's falls below its own or 30 ps. A smaller buffer at the bottom of a
+subtree loads its parent less and makes its siblings earlier, so the change
+is carried by the buffers higher up. The ECO then legalizes the resized
+cells with every other cell locked and routes their nets again. It repeats
+this up to three times, until no cell changes.
 
 .. list-table::
    :header-rows: 1
@@ -223,15 +201,17 @@ their nets again. It repeats this up to three times, until no cell changes.
    * - Figure (slow corner)
      - Value
    * - Register spread after the clock ECO (ECO's own extraction)
-     - 0.230 ns (2.556 to 2.787 ns)
+     - 0.270 ns (2.530 to 2.799 ns)
+   * - Tree buffers resized below the leaves for the lead windows
+     - 8
    * - clk insertion delay and skew over every sink (sign-off extraction)
-     - 2.784 ns and 0.422 ns; at the fast corner 1.265 ns and 0.222 ns
+     - 2.807 ns and 0.462 ns; at the fast corner 1.289 ns and 0.250 ns
    * - SRAM own registers behind the clock pin (sign-off extraction)
-     - 0.204 to 0.382 ns, every SRAM
+     - 0.211 to 0.387 ns, every SRAM
    * - Worst setup and hold, every mode and corner (sign-off extraction)
-     - +0.337 ns, +0.051 ns
+     - +0.420 ns, +0.067 ns
 
-The figures come from the release run (commit 2358c49). The clock gates'
+The figures come from the run of release 1.2 (commit a898852). The clock gates'
 own clock pins are inner nodes
 of the tree at the root and are not counted as sinks.
 
@@ -243,6 +223,18 @@ cells' pin access and 0.15 off Metal3 to Metal5. The channel carries every
 bank's buses east-west on Metal3 and Metal5, the only horizontal signal
 layers, since the SRAMs block Metal1 to Metal4 and nothing can turn north or
 south above them. With 0.3 off every layer the channel overflowed by 949
-tracks. Antennas are repaired with jumpers and diodes after detailed routing.
+tracks. In release 1.2 global routing leaves 377 tracks over on 268 gcell
+edges, all in the channel between x = 1,750 and 5,500 um and most of them
+between 2,250 and 3,000 um, next to the lane's densest logic; none lies at
+the pin gaps. Detailed routing clears them (release 1.2 run record).
+Antennas are repaired with jumpers and diodes after detailed routing.
 Filler cells close the rows, and no decap cell is used, since the kit's decap
 cells break its Metal1 spacing rule.
+
+The repair aims 20% under Liberty's slew and capacitance limits on placement
+estimates, which carry less wire resistance than the routed layout. The clock
+ECO therefore also reads each signal driver's slew on its extraction and
+puts a ``sg13g2_buf_4`` beside any driver over 2.006 ns (the library's
+2.507 ns less 20%). In release 1.2 five drivers took one, three
+``sg13g2_a22oi_1`` and two ``sg13g2_o21ai_1`` on long wires (2.06 to
+2.52 ns before).

@@ -643,7 +643,10 @@ taps follow from it.
      - 15 um east of each VDD tap
 
 A later change of the RTL needs a reason from a report, a review or a failing
-test, and is recorded with it.
+test, and is recorded with it. The one change so far gates HOP, FREEZE and
+HOPS with the synchronized READY in the register file's read decode, for
+the bench's back-to-back reads of STATUS and HOPS across the fall of READY
+(run record of release 1.2).
 
 .. list-table::
    :header-rows: 1

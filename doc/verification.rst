@@ -147,7 +147,10 @@ Runs
        counted from the offer of its first output frame, with the output
        stalled): IRQ_STATUS.BURST stays set if it was set before the reset,
        is set from 6 cycles after the interrupt's place on, HOPS and STATUS
-       read 0 once READY is back, and both outcomes occur
+       read 0 once READY is back, and both outcomes occur. STATUS and HOPS
+       are read in turn, back to back, across each of these falls of READY,
+       and every read from the first that shows READY low must read 0; the
+       first access after ``presetn`` waits at most two ``pclk`` cycles
      - interface, Registers; interface, Requests that meet
    * - ``+test=resets``
      - cfgswitch, fast
@@ -160,7 +163,10 @@ Runs
        completes within four ``pclk`` edges, registers kept, no BURST, and
        points ahead of, in and after the hold all occur; the hop after the
        sweep matches set A; both together; each at 80 ns with an access in
-       the first cycle after it
+       the first cycle after it. Around each ``rst_n`` alone STATUS is read
+       back to back across the fall of READY, with the fall at both places
+       of the reads' two-cycle rhythm, and must read 0 from the first read
+       with READY low
      - interface, Requests that meet; L2; requirements, resets in each cycle
        of a transfer between clocks
    * - ``+test=snapshot``
@@ -209,7 +215,10 @@ Runs
    * - ``+test=freeze``
      - freeze, 12 hops
      - after a clear, far-end speech only; the detector freezes and adapts
-       again; the freeze limit against the reference energy of each hop
+       again; the freeze limit against the reference energy of each hop.
+       A last clear with FREEZE set in STATUS, read with HOPS in turn from
+       three ``pclk`` cycles after the write: STATUS and HOPS read 0 from
+       the first read with READY low
      - specification, Double-talk detector
 
 SRAM activity
@@ -303,7 +312,7 @@ Mutants
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic.
 With the twelve runs of the sign-off bench, which has no SRAM monitor, the
-draws gave these results (``--only design,bench,coverage,mutants``):
+draws gave these results:
 
 .. list-table::
    :header-rows: 1
@@ -318,18 +327,18 @@ draws gave these results (``--only design,bench,coverage,mutants``):
      - 16 of 20 (80%), two more proved equivalent
      - 14 of 20
    * - line coverage
-     - 98.2% (2,423 of 2,468)
+     - 98.2% (2,425 of 2,470)
      - 90%
    * - branch coverage
-     - 97.4% (1,061 of 1,089)
+     - 97.4% (1,065 of 1,093)
      - 90%
    * - bench time, twelve runs
-     - 49 s (44 s in the release run)
+     - 20 s
      - 40 s
 
-The bench time is over the 40 s that sign-off asks for, which it reports as
-a note and which slows the gate simulation and mutant checks. The release
-run of commit 2358c49 gave the same mutant and coverage figures.
+The figures come from the release 1.2 run (commit a898852). The bench time
+varies from run to run and machine to machine: earlier runs read 37 to
+56 s, over the 40 s that sign-off asks for.
 
 Mutant 11 (the snapshot guard one cycle shorter) is caught by
 ``+test=snapshot``, which judges each hop to the ``clk`` cycle of the
@@ -459,7 +468,7 @@ count of the twelve runs.
   burst, meet the step passes only on the other memory. ``make
   engine-stalls`` binds a probe to the RTL in every one of the twelve runs,
   counts the stalled cycles of each pass and fails where a step pass
-  stalls. It found none: the output pass stalls (36 to 164 cycles a run),
+  stalls. It found none: the output pass stalls (36 to 176 cycles a run),
   the step pass never, and the closest lane access to a step pass's memory
   lies 147 cycles from the pass. With ``+stall_probe_pass=5`` the probe
   judges the output pass and fails, as it should. The check rests on the
