@@ -264,8 +264,8 @@ drc-extra: $(FINAL)
 	mkdir -p $(DRC_EXTRA)
 	$(KLAYOUT_PYTHON) scripts/drc/tiles.py $(BUILD)/6_final.gds $(DRC_EXTRA) $(DRC_EXTRA_COLUMNS) $(DRC_EXTRA_ROWS) $(DRC_EXTRA_BORDER_UM)
 	cut -d' ' -f1 $(DRC_EXTRA)/tiles.txt | xargs -P $(DRC_EXTRA_JOBS) -I{} sh -c 'start=$$(date +%s); \
-	  timeout -s KILL $(DRC_EXTRA_SECONDS) klayout -b -r $(DRC_EXTRA_DECK) -rd input=$(DRC_EXTRA)/{}.gds -rd topcell={} \
-	    -rd report=$(DRC_EXTRA)/{}.lyrdb -rd threads=1 -rd run_mode=flat -rd log=$(DRC_EXTRA)/{}.log -rd no_recommended=false \
+	  timeout -s KILL $(DRC_EXTRA_SECONDS) klayout -b -r $(DRC_EXTRA_DECK) -rd input=$(abspath $(DRC_EXTRA))/{}.gds -rd topcell={} \
+	    -rd report=$(abspath $(DRC_EXTRA))/{}.lyrdb -rd threads=1 -rd run_mode=flat -rd log=$(abspath $(DRC_EXTRA))/{}.log -rd no_recommended=false \
 	    > $(DRC_EXTRA)/{}.out 2>&1; echo "{} exit $$? after $$(( $$(date +%s) - start )) s"' | tee $(DRC_EXTRA)/tiles.log
 	$(KLAYOUT_PYTHON) scripts/drc/markers.py $(DRC_EXTRA) | tee $(DRC_EXTRA)/markers.txt
 
