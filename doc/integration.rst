@@ -154,9 +154,9 @@ block in place. The block's sign-off does not check them. Sign-off checks
 the kit's main DRC rules. The kit's extra rules, which sign-off leaves out
 at this size, found no marker on the release 1.0 layout in 16 overlapping
 tiles (``make drc-extra``, ``runs/2026-12-25-after-release.rst``), the metal
-that meets the SRAMs' pins included. They have not been run on the release
-1.2 layout. The SRAMs' own layout is the kit's and was not checked with
-them.
+that meets the SRAMs' pins included, and none on the release 1.2 layout
+(its run record). The SRAMs' own layout is the kit's and was not checked
+with them.
 
 The static drop inside the block is held to 24 mV per rail at 1.25 times the
 virus power (2% of 1.2 V). The chip's own drop to the taps adds to it, so

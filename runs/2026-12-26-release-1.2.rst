@@ -222,8 +222,31 @@ setup and hold equal to the layout's less the uncertainty, and at the slow
 corner, without the derates, the late clock-to-output arcs 0.172 to
 0.201 ns early and the early ones 0.081 to 0.184 ns late.
 
+Extra DRC rules
+---------------
+
+``make drc-extra`` on the same build ran the kit's extra rules on the 16
+overlapping tiles, 14 at a time. Its first run ended with every tile's
+report missing: the deck saves a relative report path beside the layout it
+reads, which is the real folder behind ``build/``, so every tile exited 0
+after its rules and no report was written. The marker script stopped on the
+16 missing reports (``extra rules: 0 markers in 0 rules, 16 problems``), and
+the target now gives the deck absolute paths (commit 1732b77). The second
+run took 60 min, the longest tile 3,147 s::
+
+    not judged: rule M1.d, 20998 markers on the inner edge of an SRAM's band
+    not judged: rule M2.c, 15092 markers on the inner edge of an SRAM's band
+    not judged: rule M2.c1, 9276 markers on the inner edge of an SRAM's band
+    not judged: rule M2.d, 80 markers on the inner edge of an SRAM's band
+    not judged: rule M3.c, 14788 markers on the inner edge of an SRAM's band
+    not judged: rule M3.c1, 5176 markers on the inner edge of an SRAM's band
+    not judged: rule M3.d, 1240 markers on the inner edge of an SRAM's band
+    not judged: rule M4.c, 11146 markers on the inner edge of an SRAM's band
+    not judged: rule V2.c1, 8 markers on the inner edge of an SRAM's band
+    extra rules: 0 markers in 0 rules, 0 problems
+
 Not run
 -------
 
-The kit's extra DRC rules (``make drc-extra``, about three hours alone) and
-sign-off's release bars (``--release``).
+Sign-off's release bars (``--release``), which cannot pass while
+``signoff/pending`` holds a row.

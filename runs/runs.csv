@@ -16,3 +16,4 @@ run,stage,rtl,lanes,cells,die_um,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 2026-12-26-release-1.2 try 4,final layout (buffers below the leaves sized),full top,1,,7326.72 x 1481.76,0.420,0.000,0.067,377,,
 2026-12-26-release-1.2 first run,sign-off (make signoff of ca58f4b; electrical failed),full top,1,,7326.72 x 1481.76,0.420,0.000,0.067,377,0,
 2026-12-26-release-1.2,sign-off (make signoff of release 1.2),full top,1,,7326.72 x 1481.76,0.420,0.000,0.067,377,0,
+2026-12-26-release-1.2 drc-extra,extra DRC rules (make drc-extra) of release 1.2,full top,1,,7326.72 x 1481.76,,,,,0,
