@@ -168,7 +168,9 @@ is offered at most four cycles after frame ``i`` was taken, and up to 134
 cycles while an error or output pass of the engine holds ``u_samp``. The
 output runs at one frame every two cycles while no engine pass holds
 ``u_samp`` and no beam frame is taken from eight cycles before the transfer
-of frame ``i`` until frame ``i + 1`` is offered.
+of frame ``i`` until frame ``i + 1`` is offered. Where frame ``i`` is one of
+the first three frames taken after ``out_ready`` rises, the four-cycle and
+two-cycle figures are six and four cycles.
 
 Registers
 ---------

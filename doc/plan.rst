@@ -861,10 +861,13 @@ Streams
 The stream interfaces hold one beam frame and one reference sample in a
 register and write them below the pass unit. A beam frame takes two
 ``u_samp`` writes, so the beam port accepts at most one frame every three
-cycles. The output stream needs two ``u_samp`` reads a frame and queues two
-frames behind the output register, so it offers one frame every two cycles
-while ``out_ready`` stays high and the pass unit leaves ``u_samp`` free. One
-frame a cycle cannot be reached through the one 64-bit port of ``u_samp``.
+cycles. The output stream needs two ``u_samp`` reads a frame and keeps at
+most three frames open, one in the output register and two in a queue behind
+it. The reads of the next frame start when a frame leaves, so after a stall
+the three open frames leave on consecutive cycles and the fourth waits for
+its own reads. The interface document gives the resulting frame spacing
+under Latency and output timing. One frame a cycle cannot be reached through
+the one 64-bit port of ``u_samp``.
 When the output and the beam input both wait for ``u_samp`` they take turns,
 because the output alone could fill every free cycle for a whole hop.
 

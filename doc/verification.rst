@@ -544,6 +544,11 @@ Not checked
   is the only access count, and the other memories are held only to no
   enable without a read or a write.
 * ``out_data`` while ``out_valid`` is low.
+* The frame spacing check holds every frame of a hop to four cycles after the
+  one before, without the six cycles that the interface allows after the
+  third frame taken once ``out_ready`` rises. That wait comes only when beam
+  frames take turns on ``u_samp`` in the same cycles. Every run passes, so
+  none met it, but a run that did would fail although the design is right.
 * The scan ports and the test modes are left to the scan shift simulation of
   the final netlist and to timing in shift and capture mode.
 * The memory clear's power (L1) and the burst powers are left to the power
