@@ -105,6 +105,14 @@ output, and the draw stays as it is, so the miss is listed in
 the index that the engine forms in every cycle, and its harness fails on a
 patch that inverts the first quadrant's imaginary part.
 
+The mutant check was run again on commit ef3f080 with the same command
+(version 1.6d), 8 jobs, 322 s. It drew the same 30 and 20 mutants and gave
+the same survivors, mutant 16 among them, so the row stays::
+
+    OPEN  mutants      1 of 2 items passed, 322 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+            note: survivor 16 (all): rtl/aec_fft_twiddle.sv:100: u_fft.u_butterfly.u_twiddle.index[6] stuck at 0 in '2'd2: begin', ...
+
 The run
 -------
 
